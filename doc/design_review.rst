@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading concrete cases through
+it: area and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each row gives the
+failing case, its severity, the fix now in the specification and the test or run
+that covers it. DR-13 to DR-16 came from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - scan_mode rising while fe_clk is high lets a runt pulse of up to 470 ps into
+       the fe tree through a plain clock mux; scan_en launched against scan_clk can
+       cut the last shift pulse; a plain host_clk mux cuts host_clk pulses.
+     - serious
+     - Each controller ORs two ICG-gated clocks, the functional enable synchronized
+       to its own clock and each gate seen closed before the other opens. host_clk
+       gets the same switch. scan_mode and scan_en change only while scan_clk is
+       low, with 60 ns of quiet time.
+     - Pulse check on RTL and final netlist with mode changes at every phase;
+       bench run ``test=scan``
+   * - DR-02
+     - An fe reset alone returns the fe configuration copy to defaults while the
+       host registers still read as programmed, so later acquisitions bin the wrong
+       lanes. A write during the fe reset is acknowledged and lost.
+     - serious
+     - The host sends the whole configuration again when fe leaves reset, a
+       write during the reset waits for that, and ``host_ack`` waits while the logic
+       behind a request is in reset.
+     - Bench run ``test=reset_alone`` (fe reset in mid-traffic, bins checked
+       against the model afterwards, access in the first cycle after release)
+   * - DR-03
+     - With both FIFO pointers at 20, an fe reset zeroes the write pointer while
+       proc reads it, so proc computes 12 entries and accumulates stale slots.
+     - serious
+     - The FIFO is emptied by a flush handshake and no side zeroes a pointer that
+       the other still reads. An acquisition through an fe or proc reset ends.
+     - Bench runs ``test=reset_alone`` and ``test=reset_min`` (minimum length,
+       swept across FIFO and register transfers)
+   * - DR-04
+     - For up to four fe cycles after a reset or a configuration load, the
+       aligner history holds zeros or the previous lanes, and edges are binned from
+       them.
+     - minor
+     - No victim edge is taken from a word that entered before the event or from
+       the five words after it.
+     - Bench runs ``test=reset_alone`` and ``test=two_acquisitions``, edge by edge
+       against the model
+   * - DR-05
+     - The kit's model of the SRAM is single-ported with other pin names and ORs
+       each write into the word, so a zero-fill changes nothing.
+     - serious
+     - The project's own model has the Liberty's pins, plain masked writes and X on
+       a read of the word being written. The kit model is never compiled.
+     - Every bench run on RTL and both netlists; the workload's runs of 64 edges
+       to one bin in every bank
+   * - DR-06
+     - After acquisition 1 ends at its limit, 16 entries binned under the old
+       configuration wait in the FIFO and are accumulated first in acquisition 2,
+       and the drop count reports drops that were not losses.
+     - serious
+     - proc pops whenever the FIFO is not empty and accumulates only while an
+       acquisition runs after its clear.
+     - Bench run ``test=two_acquisitions``
+   * - DR-07
+     - The lane checker misses PRBS11 and PRBS13, and a lane stuck at 0 satisfies
+       every predictor and locks.
+     - minor
+     - Predictors for PRBS7, 9, 11, 13, 15, 20, 23 and 31; lock needs a transition
+       in the lock window.
+     - Bench run ``test=prbs``
+   * - DR-08
+     - A macro flush with a 117 um core's north edge sits off the rows and half a
+       track off, leaving 2,520 pins without an on-track access point.
+     - serious
+     - Macro y on a 2.16 um grid from the M4 track origin, and a core height that
+       puts the flush position on it.
+     - Floorplan check in CI; a clean detailed route
+   * - DR-09
+     - The core is sized before the scan swap, which adds about 650 um2 and starts
+       placement near 53%.
+     - serious
+     - Size the core with every flop at its scan twin's area.
+     - Floorplan check in CI (starting utilization on the placed design with scan)
+   * - DR-10
+     - The lane input budget leaves out SDFH setup, the capture clock derate and an
+       early port register: about 200 ps remain, not 280.
+     - minor
+     - The plan states 200 ps; port registers sit within 20 um of their pins and
+       clock at or after the mean arrival.
+     - Input port slack at SS in every signoff run
+   * - DR-11
+     - The controller's ICG and OR take about 90 ps at SS, not 70.
+     - minor
+     - Budget 90 ps, leaving 30 ps in the 350 ps cap.
+     - Insertion delay script on every routed run
+   * - DR-12
+     - Fourteen macros with 6 um channels and stock halos need 187 um against
+       about 184 um.
+     - minor
+     - Pairs stand back to back with pinless edges abutted.
+     - Floorplan check at the chosen AGGRESSORS
+   * - DR-13
+     - Aggressor valid was dropped at the crossbar. Lane 5 feeding slot 2 loses
+       CDR lock for 1,000 cycles while the victim has an edge in each, and slot 2
+       adds 1,000 edges binned from undefined words, with no flag.
+     - serious
+     - Each aligner carries its aggressor's valid through the history, each FIFO
+       entry has a valid bit per slot, and a slot adds nothing for an edge whose
+       four history words are not all valid.
+     - Bench run ``test=meet`` (aggressor valid low while the victim runs)
+   * - DR-14
+     - A host reset during an acquisition returned the configuration to defaults
+       and resent it to fe, so the running acquisition mixed two victims and ended
+       normally.
+     - serious
+     - A host reset ends a running acquisition as ABORTED, and proc accepts no arm
+       until the default configuration has been loaded (CONFIG_READY).
+     - Bench run ``test=meet`` (host reset during an acquisition)
+   * - DR-15
+     - A bin read that meets an arm had no defined outcome: waiting hangs the port
+       until the acquisition ends, and not waiting steals the bank's read port or
+       returns a half-cleared bin.
+     - serious
+     - A bin read that meets a clear or a running acquisition completes at once
+       with 0 and READ_REFUSED. A read already accepted in proc finishes before the
+       clear starts.
+     - Bench run ``test=meet`` (reads during the clear and while running)
+   * - DR-16
+     - In capture the read register loads unknown SRAM output, so the
+       read-register-to-adder leg of the bank loop is never tested at speed.
+     - serious
+     - In scan_mode the SRAM wrapper blocks writes and returns its write data,
+       which comes from scanned result registers. The bypass select is in the
+       941 ps read path.
+     - Capture-mode timing of the loop through the bypass in every signoff run

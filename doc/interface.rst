@@ -1,0 +1,432 @@
+Kluang-XCE interface
+====================
+
+Kluang-XCE sees the front end through the lane bus, the host through a request and
+acknowledge register port, and the chip's acquisition logic through three proc_clk
+pins. This page gives what is seen at each of them. Numbers are the block's as built
+with ``AGGRESSORS`` = 6 unless a formula is given; ``A`` stands for ``AGGRESSORS``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``fe_clk``
+     - in
+     -
+     - Front-end word clock, line rate / 32, 531 to 1,062.5 MHz
+   * - ``proc_clk``
+     - in
+     -
+     - Core clock, 1,062.5 MHz
+   * - ``host_clk``
+     - in
+     -
+     - Register port clock, 125 MHz
+   * - ``scan_clk``
+     - in
+     -
+     - Test clock, 100 MHz
+   * - ``fe_rst_n``, ``proc_rst_n``, ``host_rst_n``
+     - in
+     - async
+     - Domain resets, active low, asserted asynchronously
+   * - ``lane_data[255:0]``
+     - in
+     - fe_clk
+     - Lane i word at ``[32i+31:32i]``, bit 0 first in time
+   * - ``lane_edge[39:0]``
+     - in
+     - fe_clk
+     - Lane i marked edge position e (0 to 31) at ``[5i+4:5i]``
+   * - ``lane_tie[63:0]``
+     - in
+     - fe_clk
+     - Lane i TIE of the marked edge, signed, at ``[8i+7:8i]``
+   * - ``lane_amp[63:0]``
+     - in
+     - fe_clk
+     - Lane i amplitude sample of the marked edge, signed, at ``[8i+7:8i]``
+   * - ``lane_phase[47:0]``
+     - in
+     - fe_clk
+     - Lane i CDR phase code (0 to 63, modulo 64) at ``[6i+5:6i]``
+   * - ``lane_valid[7:0]``
+     - in
+     - fe_clk
+     - Lane i word and its marked edge are valid
+   * - ``lane_lock[7:0]``
+     - out
+     - fe_clk
+     - Lane i PRBS checker is locked
+   * - ``host_addr[15:0]``
+     - in
+     - host_clk
+     - Register word address
+   * - ``host_wdata[31:0]``
+     - in
+     - host_clk
+     - Write data
+   * - ``host_write``
+     - in
+     - host_clk
+     - 1 for a write, 0 for a read
+   * - ``host_req``
+     - in
+     - host_clk
+     - Request, held with address and data until ``host_ack``
+   * - ``host_rdata[31:0]``
+     - out
+     - host_clk
+     - Read data, valid in the cycle of ``host_ack``, 0 otherwise
+   * - ``host_ack``
+     - out
+     - host_clk
+     - One-cycle acknowledge that ends a transfer
+   * - ``acq_arm``
+     - in
+     - proc_clk
+     - Arm request, sampled in every proc_clk cycle
+   * - ``acq_stop``
+     - in
+     - proc_clk
+     - Stop request, sampled in every proc_clk cycle
+   * - ``acq_done``
+     - out
+     - proc_clk
+     - Done interrupt, a level from the end of an acquisition to the next accepted arm
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - scan_clk
+     - Scan chain ends; ``scan_out`` is driven low until the chains are stitched
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 in shift and capture
+   * - ``scan_en``
+     - in
+     - static
+     - 1 in shift, 0 in capture
+   * - ``scan_capture_fe``, ``scan_capture_proc``
+     - in
+     - async
+     - Capture triggers of the fe and proc clock controllers
+
+Every input is driven by a BUFx2 and every output loads 5 fF. The lane bus is timed
+with 612 ps of input and output delay, the acquisition pins with 425 ps, the register
+port with 3.6 ns and the scan ports with 4 ns, all against the mean clock arrival.
+
+Lane bus
+--------
+
+A lane delivers one 32-bit word per fe_clk cycle. Bit 0 of ``lane_data`` is the
+oldest unit interval (UI) of the word. We number the UIs of a lane's stream so that
+bit b of the word sampled in fe_clk cycle n is UI ``32n + b``. The marked edge of a
+valid word lies between UI ``32n + e - 1`` and UI ``32n + e``, where e is the word's
+``lane_edge`` field. Its TIE, amplitude and the lane's CDR phase code come with it in
+the same cycle.
+
+``lane_valid[i]`` qualifies every field of lane i in that cycle. A victim edge is a
+valid word on the victim lane, so the front end offers at most one victim edge per
+fe_clk cycle. Words on aggressor lanes are used as history, and a slot whose
+history holds an invalid word does not update its banks (see below).
+
+The lane bus is ignored while fe is in reset.
+
+Register port
+-------------
+
+The host places ``host_addr``, ``host_write`` and ``host_wdata`` and raises
+``host_req``. It holds all four until it sees ``host_ack`` high, which lasts exactly
+one host_clk cycle and comes with ``host_rdata`` for a read. The host then drops
+``host_req`` for at least one cycle before the next request, because a request that
+is still high in the cycle after ``host_ack`` is not taken as new. A transfer to a
+register in the host domain completes in 2 host_clk cycles. One that reaches fe or
+proc takes up to 12 host_clk cycles while that domain runs, and waits while it is in
+reset. Unmapped addresses read 0, ignore writes and complete like a host register.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. Reserved bits read 0 and ignore writes. The reset
+values are those after ``host_rst_n``, except where the domain column names another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Fields
+     - Reset
+   * - 0x0000
+     - ID
+     - R
+     - host
+     - 0x4B584345
+     - 
+   * - 0x0001
+     - PARAMS
+     - R
+     - host
+     - [3:0] ``AGGRESSORS``
+     - 6
+   * - 0x0002
+     - CTRL
+     - W
+     - proc
+     - [0] ARM, [1] STOP; a 1 requests the action, reads give 0
+     - 0
+   * - 0x0003
+     - STATUS
+     - R, W1C
+     - proc, host
+     - see the status table
+     -
+   * - 0x0004
+     - EDGE_LIMIT
+     - RW
+     - host
+     - [20:0] victim edges per acquisition
+     - 0x1FFFFF
+   * - 0x0005
+     - EDGE_COUNT
+     - R
+     - proc
+     - [20:0] victim edges accumulated since the last accepted arm
+     - 0 (proc)
+   * - 0x0006
+     - DROP_COUNT
+     - R
+     - proc
+     - [20:0] victim edges dropped at the full FIFO since the last accepted arm
+     - 0 (proc)
+   * - 0x0007
+     - LOCK
+     - R
+     - fe
+     - [7:0] ``lane_lock``
+     - 0 (fe)
+   * - 0x0008
+     - VICTIM
+     - RW
+     - host
+     - [2:0] victim lane
+     - 0
+   * - 0x0009
+     - PRBS
+     - RW
+     - host
+     - [3i+2:3i] pattern of lane i (pattern table)
+     - 0
+   * - 0x0010 + k
+     - SLOT_k
+     - RW
+     - host
+     - [2:0] lane of aggressor slot k, [13:8] skew in UI (signed, -32 to +31)
+     - lane k + 1, skew 0
+   * - 0x0020 + i
+     - ERRORS_i
+     - R
+     - fe
+     - [15:0] PRBS mismatches of lane i, saturating
+     - 0 (fe)
+   * - 0x8000 to 0x8FFF
+     - BIN
+     - R
+     - proc
+     - half a bin word, address map below
+     -
+
+SLOT_k exists for k from 0 to A - 1. Addresses 0x0010 + A to 0x001F are unmapped.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - CLEARING
+     - The banks are being cleared after an accepted arm
+   * - 1
+     - RUNNING
+     - Victim edges are being accumulated
+   * - 2
+     - DONE
+     - The last acquisition has ended (the value of ``acq_done``)
+   * - 3
+     - LIMIT
+     - It ended at the edge limit
+   * - 4
+     - STOPPED
+     - It ended on a stop request
+   * - 5
+     - ABORTED
+     - It ended because fe or host was reset
+   * - 6
+     - READ_REFUSED
+     - A bin read met a clear or a running acquisition and returned 0
+   * - 7
+     - CONFIG_READY
+     - proc holds the configuration, so an arm can be accepted
+   * - 8
+     - FE_RESET_SEEN
+     - fe has been in reset since this bit was last cleared (write 1 to clear)
+   * - 9
+     - PROC_RESET_SEEN
+     - proc has been in reset since this bit was last cleared (write 1 to clear)
+
+Bits 0 to 7 live in proc and are 0 after a proc reset. Bits 3 to 6 are cleared by an
+accepted arm. Bits 8 and 9 live in the host domain; they are 0 after a host reset and
+are set when the host sees the other domain in reset, however short the reset was.
+
+PRBS patterns
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Pattern
+     - Polynomial
+   * - 0
+     - PRBS7
+     - x^7 + x^6 + 1
+   * - 1
+     - PRBS9
+     - x^9 + x^5 + 1
+   * - 2
+     - PRBS11
+     - x^11 + x^9 + 1
+   * - 3
+     - PRBS13
+     - x^13 + x^12 + x^2 + x + 1
+   * - 4
+     - PRBS15
+     - x^15 + x^14 + 1
+   * - 5
+     - PRBS20
+     - x^20 + x^3 + 1
+   * - 6
+     - PRBS23
+     - x^23 + x^18 + 1
+   * - 7
+     - PRBS31
+     - x^31 + x^28 + 1
+
+Bin read
+~~~~~~~~
+
+A bin address is ``0x8000 + bank * 256 + bin * 2 + half``. Bank 2k is bank A of
+slot k and bank 2k + 1 is its bank B, so banks run from 0 to 2A - 1. A read of half
+0 returns bits [31:0] of the bin word and latches bits [63:32]. A read of half 1
+returns the latched bits and does not touch the bank, so the two halves of one read
+pair always belong together. A half 1 read that follows no half 0 read returns what
+was latched last (0 after a proc reset). Banks 2A to 15 read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Bits
+     - Field
+   * - A
+     - [20:0]
+     - count of victim edges in the bin (unsigned)
+   * - A
+     - [49:21]
+     - sum of victim TIE (signed)
+   * - A
+     - [63:50]
+     - 0
+   * - B
+     - [28:0]
+     - sum of victim amplitude (signed)
+   * - B
+     - [63:29]
+     - sum of victim TIE squared (unsigned)
+
+With the edge limit at most 2^21 - 1, no field can overflow.
+
+Acquisition pins
+----------------
+
+An arm is requested by ``acq_arm`` high in a proc_clk cycle or by a write of
+CTRL.ARM. It is accepted when no acquisition is clearing or running, CONFIG_READY is
+set and proc is out of reset. Otherwise it is ignored, so holding ``acq_arm`` high
+starts a new acquisition as soon as the last one has ended. A stop is requested by
+``acq_stop`` high or a write of CTRL.STOP and acts only while an acquisition is
+clearing or running.
+
+``acq_done`` falls in the cycle after an arm is accepted and rises when the
+acquisition ends, once the last accumulated edge has been written to its banks. It
+stays high until the next accepted arm, and is 0 after a proc reset.
+
+Acquisition sequence
+~~~~~~~~~~~~~~~~~~~~
+
+1. Arm. proc copies EDGE_LIMIT from its configuration copy, zeroes EDGE_COUNT and
+   DROP_COUNT, clears STATUS bits 2 to 6 and starts the clear.
+2. Clear. Every bank writes zero to all 128 bins, one bin per cycle (128 proc_clk
+   cycles). FIFO entries popped during the clear are discarded. A bin read already
+   accepted by proc when the arm arrives completes first.
+3. Accumulate. Every FIFO entry popped while RUNNING is one victim edge: EDGE_COUNT
+   rises by one, and each slot whose valid bit is set adds the edge to its bin in
+   banks A and B. A slot without valid adds nothing for that edge.
+4. End. The acquisition ends when EDGE_COUNT reaches EDGE_LIMIT (LIMIT), on a stop
+   (STOPPED) or when fe or host is reset (ABORTED). A stop in the cycle in which the
+   limit would be reached wins, so that edge is not accumulated. With EDGE_LIMIT = 0
+   the acquisition ends at the end of the clear with no edge.
+5. Done. After the last update has been written, DONE and ``acq_done`` rise.
+   Entries popped after the end are discarded.
+
+DROP_COUNT counts victim edges that found the FIFO full between the accepted arm and
+the end, as seen in proc through a synchronizer, so an edge dropped within four
+fe_clk cycles of either point may or may not be counted.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Bin read while CLEARING or RUNNING
+     - Completes at once with 0, no bank access, READ_REFUSED set
+   * - Bin read accepted before an arm
+     - Completes with the bin's data, then the clear starts
+   * - Arm while CLEARING or RUNNING
+     - Ignored
+   * - Arm and stop in the same proc_clk cycle, idle
+     - The arm is accepted and the stop ignored
+   * - Stop while CLEARING
+     - Ends the acquisition as STOPPED, no edge accumulated; the clear still
+       completes before DONE rises
+   * - Stop in the cycle that reaches the edge limit
+     - STOPPED, the edge is not accumulated
+   * - Configuration write (VICTIM, PRBS, SLOT_k) during an acquisition
+     - Completes and reaches fe; edges formed after the load use the new
+       configuration and are accumulated unflagged. The host must not do this.
+   * - EDGE_LIMIT write during an acquisition
+     - Completes; the running acquisition keeps the limit copied at its arm
+   * - Configuration write while fe or proc is in reset
+     - The register is written at once; ``host_ack`` waits until every domain
+       has left reset and holds the whole configuration
+   * - Any access to a register of fe or proc while that domain is in reset
+     - ``host_ack`` waits until the domain has left reset
+   * - Half 0 and half 1 of one bin
+     - Half 1 returns the high half latched by the last half 0 read
+   * - Host reset during an acquisition
+     - The acquisition ends as ABORTED. After the reset the host domain holds the
+       default configuration and sends it to fe and proc before CONFIG_READY is set

@@ -1,0 +1,380 @@
+Kluang-XCE design plan
+======================
+
+Kluang-XCE is the crosstalk-aggressor correlation engine of an eight-lane
+serial-data analyzer. It takes eight recovered lanes from the front end on fe_clk,
+picks one victim lane and ``AGGRESSORS`` aggressor slots, and at every marked victim
+edge forms a 7-bit bin index for each slot from the aggressor's recent transitions
+and its phase relative to the victim. The indexes cross into proc_clk through a FIFO,
+where two banks per slot accumulate the victim's count, TIE, amplitude and TIE
+squared in each bin. The host reads the bins over the register port and solves the
+per-aggressor bounded uncorrelated jitter and crosstalk coefficients itself.
+
+The block is one level, signed off flat in ASAP7 at 941 ps (SS, 0.63 V, 100 C) in
+three modes (func, shift, capture). ``AGGRESSORS`` is 6, which gives 12 two-port
+SRAMs (``fakeregfile_128x64``) and about 50,000 placed cells. Ports and registers
+are in the interface description. This page fixes how the block works inside.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Work
+   * - F0
+     - fe
+     - Lane port registers all 480 inputs beside their pins
+   * - F1
+     - fe
+     - Crossbar registers the victim and the slot lanes; PRBS checkers predict
+   * - F2
+     - fe
+     - Aggressor history shifts; victim fields wait one word
+   * - F3
+     - fe
+     - Coarse word select and phase difference
+   * - F4
+     - fe
+     - Fine bit select, transition history, bin register
+   * - F5
+     - fe
+     - FIFO write
+   * - P0
+     - proc
+     - FIFO read register
+   * - P1, P2
+     - proc
+     - Distribution registers (one copy per bank pair) and TIE squarer
+   * - R to R+3
+     - proc
+     - Bank read, read data register, add, write back
+
+Nothing in the fe domain stalls. A victim edge that finds the FIFO full is dropped
+and counted. proc pops the FIFO in every cycle in which it is not empty, whether or
+not an acquisition runs, so the FIFO only fills when proc_clk is slower than fe_clk.
+
+Binning
+-------
+
+For a victim edge in victim word n at position e, slot k with lane a and skew s
+(signed, -32 to +31 UI) looks at the aggressor UI ``u = 32n + e + s``. With ``A(x)``
+the aggressor's bit at UI x:
+
+* transition history ``T = sum over j = 0..3 of (A(u-j) xor A(u-j-1)) * 2^j``, so bit
+  0 of T is the aggressor transition aligned with the victim edge;
+* relative phase ``P = ((phase_a(n) - phase_v(n)) mod 64) >> 3``, from the two
+  lanes' phase codes in word n;
+* bin ``= 8 * T + P`` (0 to 127).
+
+Bits ``u - 4`` to ``u`` lie in aggressor words n - 2 to n + 1 for every e and s,
+so each aligner keeps four aggressor words and the victim's fields wait one word for
+the newest of them. The slot is valid for the edge when the aggressor's
+``lane_valid`` was set in all four words n - 2 to n + 1. Each FIFO entry carries a
+valid bit and a bin for every slot, and the victim's TIE and amplitude:
+``A * 8 + 16`` bits (64 at ``AGGRESSORS`` = 6). Slot k occupies bits
+``[8k+7:8k]`` with the valid bit on top, and TIE and amplitude take the next 16 bits.
+
+A slot's lane may equal the victim's lane or another slot's lane. The bench uses
+this to check the arithmetic against known data.
+
+After an fe reset and after every configuration load in fe, no victim edge is taken
+from a word that entered before the event or from the next five words (four of
+history and one of victim delay), so no bin is formed from reset or stale history.
+
+Bank words
+----------
+
+The edge limit is at most 2^21 - 1, so no field can overflow. Each slot owns bank A
+and bank B, 128 bins of 64 bits each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Field
+     - Bits
+     - Update at each valid edge
+   * - A
+     - count
+     - [20:0]
+     - + 1
+   * - A
+     - TIE sum
+     - [49:21]
+     - + TIE (8-bit signed, sign extended)
+   * - B
+     - amplitude sum
+     - [28:0]
+     - + amplitude (8-bit signed, sign extended)
+   * - B
+     - TIE squared sum
+     - [63:29]
+     - + TIE * TIE (15-bit unsigned)
+
+A 8-bit TIE of -128 squares to 16,384, and 16,384 * (2^21 - 1) < 2^35, so 35 bits
+hold the largest sum. Likewise 128 * 2^21 = 2^28 fits a 29-bit signed sum.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Each bank reads the bin at edge R, registers the read data at R+1, adds at R+2 and
+writes back at R+3, four cycles from read address to write-back against the
+five-cycle cap. The SRAM is taken to return unknown data on a read of the address
+written at the same edge, so the bank keeps the results of its last three updates
+and forwards the youngest that matches the bin being read. The address compares are
+registered one cycle ahead, so the loop that closes in one cycle is only result
+register, 4:1 select, adder and result register. At SS the SRAM's clock-to-output
+is 218 ps (typical view, 240 ps with its 10% derate), which is why the read data is
+registered before the adder. The 35-bit add needs a prefix adder; a ripple adder
+takes about 1.2 ns at SS.
+
+In scan_mode the SRAM wrapper blocks writes and returns its write data as the read
+data. The write data comes from scanned result registers, so at-speed capture times
+the read-register-to-adder loop with known values, and ATPG never sees the macro's
+unknown output.
+
+FIFO
+----
+
+The edge FIFO is 16 entries deep with 5-bit Gray pointers crossing each way through
+two-stage synchronizers. Entries are written in F5 and read into P0. The write side
+keeps a 21-bit Gray count of dropped victim edges, which proc synchronizes and
+subtracts from its value at the arm to give DROP_COUNT.
+
+A reset of either side empties the FIFO by a handshake, because a pointer that
+jumps to zero while the other side reads it would make up entries. The side in reset
+stops, raises a flush request that stays up until the other side answers, and
+neither side zeroes a pointer until both have stopped using the other's copy. The
+side that stays up is told through a synchronizer before the pointers restart.
+Entries in the FIFO at a reset are lost and are counted as neither accumulated nor
+dropped.
+
+Lane checker
+------------
+
+Each lane has a self-synchronizing checker for the pattern that its PRBS field
+selects. Every bit of a valid word is predicted from the 31 bits before it, taken
+from the same word and the previous one, as the XOR of the polynomial's taps (for
+PRBS7, ``b(x) = b(x-6) xor b(x-7)``). A word is checked only when it and the word
+before it are valid. ERRORS_i counts mismatching bits, saturates at 0xFFFF and is
+cleared by fe reset and by every configuration load.
+
+A checked word is clean when it has no mismatch. Lock rises after 64 consecutive
+clean words, at least one of which contains a transition. Lock falls after four
+consecutive words that are not clean (invalid, unchecked or mismatching), or after
+64 consecutive words without a transition. A lane stuck at 0 passes every predictor
+but never locks, and a lane stuck at 1 fails every predictor.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - fe_clk
+     - 941 ps (timed), up to 1,883 ps
+     - Front-end CDR, through the fe clock controller
+     - Lane port, checkers, crossbar, aligners, FIFO write side
+   * - proc_clk
+     - 941 ps
+     - System PLL, through the proc clock controller
+     - FIFO read side, banks and SRAMs, acquisition control, readout
+   * - host_clk
+     - 8 ns
+     - Host, through the host clock switch
+     - Register port, configuration, crossings
+   * - scan_clk
+     - 10 ns
+     - Test controller
+     - Shift in every domain, capture of the host domain
+
+The three functional clocks are asynchronous to each other. Setup uncertainty is
+3% of each period (28.23 ps at 941 ps) and hold uncertainty 8 ps.
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+fe_clk and proc_clk each pass through a controller whose output is the OR of two
+gated clocks, each behind its own latch-based ICG. The functional gate's enable is
+computed from scan_mode, scan_en and the capture window, in flops clocked by the
+free-running functional clock behind two-stage synchronizers. The scan gate is
+clocked by scan_clk and enabled by scan_mode and scan_en together with a status flop
+that shows the functional gate closed. ASAP7 has no clock mux, so the OR (OR2x2)
+follows the two gates.
+
+* func (scan_mode = 0): the functional gate is open and the scan gate closed.
+* shift (scan_mode = 1, scan_en = 1): the functional gate closes first, and the
+  scan gate opens once that is seen, so scan_clk reaches every register.
+* capture (scan_mode = 1, scan_en = 0): both gates are closed until the
+  controller's capture trigger (``scan_capture_fe`` or ``scan_capture_proc``) rises.
+  The rising edge, synchronized to the functional clock, opens the functional gate
+  for exactly two cycles: a launch pulse and a capture pulse at the functional
+  period. One rising edge gives one pair; the next pair needs the trigger to fall
+  and rise again.
+
+A gate only changes while its own clock is low, because the ICG latch holds its
+enable while the clock is high, so the OR never carries a cut pulse. The controller's
+own pulse counter and synchronizers run on the free-running clock and are not on a
+scan chain.
+
+host_clk has the same two-gate switch without the pulse counter. In shift and capture
+it passes scan_clk, so the host registers shift and capture on scan_clk.
+
+Clock budget
+~~~~~~~~~~~~
+
+Insertion delay is at most 350 ps from the clock port to every sink, through the
+controller, so that the block balances with the front end. The plan spends about
+20 ps from the port to the controller, 90 ps in it (ICG 31 to 37 ps and the OR at
+SS), 210 ps in the tree and keeps 30 ps in hand. The tree is routed on M5 to M7 with
+strong buffers, and the SRAM clock pins hang on the register tree. Skew within each
+of fe and proc is at most 80 ps, SRAM pins included.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The test controller changes scan_mode and scan_en only while scan_clk is low, and
+holds scan_clk low for at least 60 ns before and after each change. That covers two
+synchronizer stages, the gate and its status flop of the slowest clock (host_clk at
+8 ns). A capture pattern runs as follows.
+
+1. Shift the pattern in (scan_mode = 1, scan_en = 1, scan_clk at 10 ns).
+2. With scan_clk low, lower scan_en and wait 60 ns.
+3. Raise ``scan_capture_fe`` or ``scan_capture_proc`` for at least 20 ns. The
+   controller issues its two pulses within 10 functional cycles of the rise.
+   For the host domain, give one scan_clk pulse instead.
+4. Lower the trigger, wait 60 ns, raise scan_en, wait 60 ns and shift out.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own domain (reset flops are not scanned). The synchronized
+reset then reaches the domain's flops synchronously, pipelined and replicated like
+any other high-fanout net. In scan_mode the reset port drives the domain directly.
+All clocks run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``fe_rst_n``
+     - 32 ns
+     - Clears the lane port, checkers (lock, errors), crossbar, aligners, the fe
+       configuration copy and the FIFO write side. The lane bus is ignored. The
+       FIFO is emptied by its handshake and a running acquisition ends as
+       ABORTED. When fe leaves reset, the host sends the whole configuration
+       again, and the holdoff of five words follows the load.
+   * - ``proc_rst_n``
+     - 32 ns
+     - Clears acquisition control, status, counts, bank pipelines and readout;
+       the SRAM contents are left as they are and are unknown until the next clear.
+       ``acq_arm`` is ignored and ``acq_done`` is 0. The FIFO is emptied by its
+       handshake. When proc leaves reset, the host sends the configuration again
+       and CONFIG_READY follows.
+   * - ``host_rst_n``
+     - 32 ns
+     - Returns every host register to its default and ends a running
+       acquisition as ABORTED. The port gives no ``host_ack`` in reset. After
+       release the host sends the default configuration to fe and proc, and no
+       arm is accepted until proc holds it.
+
+The minimum length is four host_clk cycles, 17 fe_clk cycles at 531 MHz and 34
+proc_clk cycles. The reset synchronizer and the reset pipeline need far fewer, and
+the other domains learn of a reset through a handshake that stays up until they
+answer, so any longer pulse behaves the same.
+
+The port accepts no transfer to logic that is in reset: ``host_ack`` stays low
+until that reset has ended on both sides of every crossing that the request uses,
+and then completes the request.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - fe
+     - proc
+     - FIFO Gray write pointer, Gray drop count, flush handshake
+   * - proc
+     - fe
+     - FIFO Gray read pointer, flush handshake
+   * - host
+     - proc
+     - Request toggle with held address and data, acknowledge toggle back with held
+       read data; configuration copy on a load handshake; host reset notice
+   * - host
+     - fe
+     - Configuration copy on a load handshake; status snapshot on a request and
+       acknowledge handshake
+   * - fe, proc
+     - host
+     - Reset notices for FE_RESET_SEEN and PROC_RESET_SEEN
+
+Every crossing is bounded in timing by set_max_delay of one destination period
+(941 ps into fe and proc, 8 ns into host) with set_false_path -hold.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with its long edge south, sized at 50% starting
+utilization from the synthesized area of cells and macros, with every flop counted
+at its scan twin's area (SDFHx1 0.3645 um2 against DFFHQNx1 0.2916 um2), since scan
+is swapped in right after the floorplan. The estimate of about 180 x 120 um is
+replaced by the figure from the first synthesis in the run records.
+
+Data runs south to north.
+
+* South band: lane port registers along the south edge in lane order, lane 0 at
+  the west end, each lane's checker in the column above its pins. fe_clk enters at
+  the middle of the south edge.
+* Middle band: crossbar and aligners, spread toward their bank pairs, and the FIFO
+  at the centre on the boundary between the domains.
+* North band: the SRAMs in one row along the north edge, bank order from west to
+  east. Pairs stand back to back (A mirrored with its pins west, B with pins east
+  for each slot, pinless edges abutted) so that every pin edge faces a routing and
+  logic channel of at least 6 um. proc_clk enters at the middle of the north edge.
+* West: host registers and readout beside the register port pins; acquisition
+  control and the test ports beside theirs.
+
+The macro's M4 pins lie at 0.144 um steps from 0.060 um and the M4 tracks at
+0.048 um steps, so a macro's y must be a multiple of 2.16 um from the track origin
+(also a multiple of the 0.27 um row). The core height is chosen so that the flush
+position on the north edge lies on that grid. Twelve macros of 8.36 um need 100 um;
+with seven channels the row takes about 160 um, and 14 macros (AGGRESSORS = 7) still
+fit in 180 um.
+
+Power
+-----
+
+M1 and M2 carry the follow-pins. The mesh is M8 horizontal and M9 vertical, with
+the block's power pins on M9, and straps below it only where vias need them,
+because M2 to M7 carry the signals. The SRAM supply stripes on M4 are reached by
+macro-grid straps over each macro. Static IR drop is held to 3% per rail with
+3.5 mW charged to each SRAM.
+
+Timing budgets
+--------------
+
+Lane inputs at SS leave about 200 ps from pin to port register: 941 ps less 612 ps
+of input delay, 28 ps of uncertainty, 40 ps of SDFH setup, 15 ps of derate on the
+capture clock and up to 40 ps for a port register clocked early in the skew window.
+Port registers sit within 20 um of their pins. Lock outputs come straight from
+registers beside their pins.
+
+SRAM pins need 50 ps of hold at every corner (typical-only view, derated 10%, so
+55 ps plus 8 ps of uncertainty). A flop's clock-to-output at FF is about 49 ps, so
+each SRAM input needs about two hold buffers.
