@@ -258,7 +258,9 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own domain (reset flops are not scanned). The synchronized
 reset then reaches the domain's flops synchronously, pipelined and replicated like
-any other high-fanout net. In scan_mode the reset port drives the domain directly.
+any other high-fanout net. In scan_mode the reset port drives the first stage of
+that pipeline directly, and the pipeline flops are on the scan chains, so the test
+controller sets every domain's reset.
 All clocks run while a reset is asserted.
 
 .. list-table::
@@ -314,8 +316,8 @@ Crossings
      - FIFO Gray read pointer, flush handshake
    * - host
      - proc
-     - Request toggle with held address and data, acknowledge toggle back with held
-       read data; configuration copy on a load handshake; host reset notice
+     - Four-phase request handshake with held address and data, answer level back
+       with held read data; configuration copy on a load handshake; host reset notice
    * - host
      - fe
      - Configuration copy on a load handshake; status snapshot on a request and

@@ -62,6 +62,7 @@ module host_registers #(
   localparam [15:0] SLOT         = 16'h0010;
 
   integer     index;
+  integer     read_index;
   reg  [2:0]  state;
   reg         ack_last;
   reg         fe_dirty;
@@ -122,10 +123,10 @@ module host_registers #(
     if (is_prbs) begin
       local_rdata[23:0] = cfg_prbs;
     end
-    for (index = 0; index < AGGRESSORS; index = index + 1) begin
-      if (is_slot_group && (host_addr[3:0] == index[3:0])) begin
-        local_rdata[2:0] = cfg_slot_lane[3*index +: 3];
-        local_rdata[13:8] = cfg_slot_skew[6*index +: 6];
+    for (read_index = 0; read_index < AGGRESSORS; read_index = read_index + 1) begin
+      if (is_slot_group && (host_addr[3:0] == read_index[3:0])) begin
+        local_rdata[2:0] = cfg_slot_lane[3*read_index +: 3];
+        local_rdata[13:8] = cfg_slot_skew[6*read_index +: 6];
       end
     end
   end

@@ -1,0 +1,38 @@
+# Kluang-XCE constraints for the layout flow: every mode at once, test controls left free
+source [file join [file dirname [info script]] common.sdc]
+
+# test controls
+# scan_mode and scan_en are static in every mode and scan_in matters only while scan_clk
+# shifts, so their paths into registers on a functional clock are left untimed here. Their
+# paths on scan_clk keep setup and hold, which gives the chains their hold repair.
+set_false_path -from [get_ports {scan_in[*] scan_mode scan_en}] -to [get_clocks {fe_clk proc_clk host_clk}]
+
+source /opt/signoff/sdc.tcl
+
+# fe_clk: lane bus
+set outside [at_mean_arrival fe_clk]
+set_input_delay {*}$outside -max 612 $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+set_output_delay {*}$outside -max 612 $lane_outputs
+set_output_delay {*}$outside -min 0 $lane_outputs
+
+# proc_clk: acquisition pins
+set outside [at_mean_arrival proc_clk]
+set_input_delay {*}$outside -max 425 $acquisition_inputs
+set_input_delay {*}$outside -min 0 $acquisition_inputs
+set_output_delay {*}$outside -max 425 $acquisition_outputs
+set_output_delay {*}$outside -min 0 $acquisition_outputs
+
+# host_clk: register port
+set outside [at_mean_arrival host_clk]
+set_input_delay {*}$outside -max 3600 $host_inputs
+set_input_delay {*}$outside -min 0 $host_inputs
+set_output_delay {*}$outside -max 3600 $host_outputs
+set_output_delay {*}$outside -min 0 $host_outputs
+
+# scan_clk: scan ports
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 4000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 4000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
