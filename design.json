@@ -80,7 +80,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=short_resets +sweep=host",
+      "+test=short_resets +sweep=fifo",
+      "+test=reconfig",
+      "+test=prbs",
+      "+test=overflow",
+      "+test=scan",
+      "+test=requests",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,6 +1,6 @@
 // Kluang-XCE crosstalk-aggressor correlation engine
 module kluang_xce #(
-  parameter AGGRESSORS = 6
+  parameter AGGRESSORS = 7
 ) (
   input  wire         fe_clk,
   input  wire         proc_clk,

@@ -33,6 +33,8 @@ reason = "scan flops and chains are inserted in the layout flow; with scan_mode 
 
 [power]
 workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # structure
 [[allow]]
