@@ -4,7 +4,7 @@ Kluang-XCE interface
 Kluang-XCE sees the front end through the lane bus, the host through a request and
 acknowledge register port, and the chip's acquisition logic through three proc_clk
 pins. This page gives what is seen at each of them. Numbers are the block's as built
-with ``AGGRESSORS`` = 6 unless a formula is given; ``A`` stands for ``AGGRESSORS``.
+with ``AGGRESSORS`` = 7 unless a formula is given; ``A`` stands for ``AGGRESSORS``.
 
 Ports
 -----
@@ -147,8 +147,9 @@ one host_clk cycle and comes with ``host_rdata`` for a read. The host then drops
 ``host_req`` for at least one cycle before the next request, because a request that
 is still high in the cycle after ``host_ack`` is not taken as new. A transfer to a
 register in the host domain completes in 2 host_clk cycles. One that reaches fe or
-proc takes up to 12 host_clk cycles while that domain runs, and waits while it is in
-reset. Unmapped addresses read 0, ignore writes and complete like a host register.
+proc takes up to 12 host_clk cycles while that domain's clock runs, and waits while it is
+in reset. fe_clk comes from the front end's CDR and stops while a lane has no signal, so
+an access to an fe register waits until it runs again. Unmapped addresses read 0, ignore writes and complete like a host register.
 
 Registers
 ~~~~~~~~~
@@ -176,7 +177,7 @@ values are those after ``host_rst_n``, except where the domain column names anot
      - R
      - host
      - [3:0] ``AGGRESSORS``
-     - 6
+     - 7
    * - 0x0002
      - CTRL
      - W
@@ -332,7 +333,8 @@ slot k and bank 2k + 1 is its bank B, so banks run from 0 to 2A - 1. A read of h
 0 returns bits [31:0] of the bin word and latches bits [63:32]. A read of half 1
 returns the latched bits and does not touch the bank, so the two halves of one read
 pair always belong together. A half 1 read that follows no half 0 read returns what
-was latched last (0 after a proc reset). Banks 2A to 15 read 0.
+was latched last (0 after a proc reset). A half 0 read of banks 2A to 15 returns 0 and
+latches 0, and a half 1 read there returns the latched bits like any other.
 
 .. list-table::
    :header-rows: 1

@@ -11,9 +11,11 @@ squared in each bin. The host reads the bins over the register port and solves t
 per-aggressor bounded uncorrelated jitter and crosstalk coefficients itself.
 
 The block is one level, signed off flat in ASAP7 at 941 ps (SS, 0.63 V, 100 C) in
-three modes (func, shift, capture). ``AGGRESSORS`` is 6, which gives 12 two-port
-SRAMs (``fakeregfile_128x64``) and about 50,000 placed cells. Ports and registers
-are in the interface description. This page fixes how the block works inside.
+three modes (func, shift, capture). ``AGGRESSORS`` is 7, which gives 14 two-port
+SRAMs (``fakeregfile_128x64``). The trial placement at 6 gave 39,692 placed cells
+(run r01) and the one at 7 gave 43,445 (run r02), the nearest to the planned 50,000
+within the allowed 4 to 7. Ports and registers are in the interface description. This
+page fixes how the block works inside.
 
 Data flow
 ---------
@@ -74,7 +76,7 @@ so each aligner keeps four aggressor words and the victim's fields wait one word
 the newest of them. The slot is valid for the edge when the aggressor's
 ``lane_valid`` was set in all four words n - 2 to n + 1. Each FIFO entry carries a
 valid bit and a bin for every slot, and the victim's TIE and amplitude:
-``A * 8 + 16`` bits (64 at ``AGGRESSORS`` = 6). Slot k occupies bits
+``A * 8 + 16`` bits (72 at ``AGGRESSORS`` = 7). Slot k occupies bits
 ``[8k+7:8k]`` with the valid bit on top, and TIE and amplitude take the next 16 bits.
 
 A slot's lane may equal the victim's lane or another slot's lane. The bench uses
@@ -355,9 +357,8 @@ Data runs south to north.
 The macro's M4 pins lie at 0.144 um steps from 0.060 um and the M4 tracks at
 0.048 um steps, so a macro's y must be a multiple of 2.16 um from the track origin
 (also a multiple of the 0.27 um row). The core height is chosen so that the flush
-position on the north edge lies on that grid. Twelve macros of 8.36 um need 100 um;
-with seven channels the row takes about 160 um, and 14 macros (AGGRESSORS = 7) still
-fit in 180 um.
+position on the north edge lies on that grid. Fourteen macros of 8.36 um need 117 um,
+and with eight channels of at least 6 um the row fits in the 180 um die.
 
 Power
 -----

@@ -143,11 +143,13 @@ module kluang_xce_tb;
   int proc_phase_ps = 370;
   int host_phase_ps = 1300;
   bit clocks_on = 1'b0;
+  bit fe_clock_held = 1'b0;
 
   initial begin : fe_clock_source
     wait (clocks_on);
     #(fe_phase_ps / 1000.0);
     forever begin
+      wait (!fe_clock_held);
       fe_clk = 1'b1;
       #((fe_period_ps / 2) / 1000.0);
       fe_clk = 1'b0;
@@ -342,6 +344,8 @@ module kluang_xce_tb;
   int host_reset_count = 0;
   int reset_changes = 0;
   realtime last_reset_change = 0.0;
+  int clock_holds = 0;
+  realtime last_clock_hold = -1.0e9;
   realtime last_arm_request = -1.0e9;
   realtime last_proc_reset = -1.0e9;
   realtime last_host_reset = -1.0e9;
@@ -366,7 +370,8 @@ module kluang_xce_tb;
   end
 
   function automatic bit latency_strict();
-    return fe_rst_n && proc_rst_n && host_rst_n && !in_scan && ($realtime - last_reset_change > 4000.0);
+    return fe_rst_n && proc_rst_n && host_rst_n && !in_scan && ($realtime - last_reset_change > 4000.0) &&
+           !fe_clock_held && ($realtime - last_clock_hold > 4000.0);
   endfunction
 
   // host cycles allowed for a transfer, counted from host_req to the cycle of host_ack
@@ -402,6 +407,7 @@ module kluang_xce_tb;
   initial begin : register_port_server
     int resets_at_start;
     int changes_at_start;
+    int holds_at_start;
     bit strict;
     forever begin
       wait (port_requests != port_served);
@@ -413,6 +419,7 @@ module kluang_xce_tb;
       acks_taken = acks_seen;
       resets_at_start = host_reset_count;
       changes_at_start = reset_changes;
+      holds_at_start = clock_holds;
       strict = latency_strict();
       host_addr = port_address;
       host_write = port_write;
@@ -444,7 +451,7 @@ module kluang_xce_tb;
       host_wdata = '0;
       if (port_write && port_address == CTRL && port_data[0])
         last_arm_request = $realtime;
-      if (port_completed && strict && reset_changes == changes_at_start &&
+      if (port_completed && strict && reset_changes == changes_at_start && clock_holds == holds_at_start &&
           transfer_cycles > transfer_bound(port_write, port_address))
         fail($sformatf("%s %s took %0d host_clk cycles, the limit is %0d", port_write ? "write of" : "read of",
                        register_name(port_address), transfer_cycles, transfer_bound(port_write, port_address)));
@@ -732,6 +739,16 @@ module kluang_xce_tb;
       proc_rst_n = level;
     if (set & HOST)
       host_rst_n = level;
+  endtask
+
+  // fe_clk stays low for the given time, as a CDR clock does without input
+  task automatic hold_fe_clock(input realtime length);
+    fe_clock_held = 1'b1;
+    clock_holds++;
+    last_clock_hold = $realtime;
+    #(length);
+    fe_clock_held = 1'b0;
+    last_clock_hold = $realtime;
   endtask
 
   task automatic clear_reset_seen();
@@ -1174,6 +1191,26 @@ module kluang_xce_tb;
     for (int lane = 0; lane < LANES; lane++)
       expect_register(ERRORS_BASE + 16'(lane), 32'hFFFF, 32'hFFFFFFFF, "saturated");
     expect_register(LOCK, 32'h0, 32'hFFFFFFFF, "stuck at 1");
+
+    // fe_clk stopped 0 to 52 ns into an fe read, across the next read of another value
+    for (int step = 0; step < 14; step++) begin
+      fork
+        begin
+          wait (host_req);
+          #(4.0 * step);
+          hold_fe_clock(300.0);
+        end
+        begin
+          if (step % 2 == 0) begin
+            expect_register(ERRORS_BASE + 16'(step % LANES), 32'hFFFF, 32'hFFFFFFFF, "fe_clk stopped in the read");
+            expect_register(LOCK, 32'h0, 32'hFFFFFFFF, "read after fe_clk stopped");
+          end else begin
+            expect_register(LOCK, 32'h0, 32'hFFFFFFFF, "fe_clk stopped in the read");
+            expect_register(ERRORS_BASE + 16'(step % LANES), 32'hFFFF, 32'hFFFFFFFF, "read after fe_clk stopped");
+          end
+        end
+      join
+    end
 
     // a configuration load clears ERRORS
     write_register(PRBS, case_word(0, F_PRBS));
@@ -1641,9 +1678,12 @@ module kluang_xce_tb;
   // register map
   task automatic test_registers();
     logic [15:0] unmapped [14];
+    logic [15:0] configuration [AGGRESSORS + 3];
+    logic [31:0] image [AGGRESSORS + 3];
     logic [15:0] address;
     logic [95:0] entry;
     logic [95:0] other;
+    logic [31:0] value;
     int first;
     int second;
     unmapped = '{16'h000A, 16'h000C, 16'h000F, SLOT_BASE + 16'(AGGRESSORS), 16'h0018, 16'h001F, 16'h0028, 16'h002F, 16'h0030,
@@ -1699,6 +1739,30 @@ module kluang_xce_tb;
     write_register(CTRL, 32'hFFFFFFFC);
     expect_register(STATUS, CONFIG_READY, 32'hFFFFFFFF, "CTRL write without ARM or STOP");
 
+    // each configuration write leaves the other configuration registers as they were
+    configuration[0] = EDGE_LIMIT;
+    configuration[1] = VICTIM;
+    configuration[2] = PRBS;
+    image[0] = 32'h0012_3456;
+    image[1] = 32'h7;
+    image[2] = 32'hFF_FFFF;
+    for (int k = 0; k < AGGRESSORS; k++) begin
+      configuration[k + 3] = SLOT_BASE + 16'(k);
+      image[k + 3] = 32'h3F07;
+    end
+    foreach (configuration[i]) begin
+      case (i)
+        0: image[i] = 32'h0015_A5A5;
+        1: image[i] = 32'h5;
+        2: image[i] = 32'h5A_3C96;
+        default: image[i] = 32'(((i * 11 + 4) % 64) << 8 | (i * 5 % LANES));
+      endcase
+      write_register(configuration[i], image[i]);
+      foreach (configuration[j])
+        expect_register(configuration[j], image[j], 32'hFFFFFFFF,
+                        $sformatf("after a write of %s", register_name(configuration[i])));
+    end
+
     // unmapped addresses read 0 and alias nothing
     configure(0);
     foreach (unmapped[i]) begin
@@ -1721,6 +1785,13 @@ module kluang_xce_tb;
     expect_register(bin_address(entry[95:88], entry[87:80], 0), entry[31:0]);
     expect_register(bin_address(entry[95:88], entry[87:80] ^ 1, 1), entry[63:32], 32'hFFFFFFFF,
                     "half 1 of the neighbouring bin");
+
+    // a half 1 read of a bank without a slot latches nothing
+    for (int bank = BANKS; bank < 16; bank++) begin
+      read_register(bin_address(bank, entry[87:80], 1), value);
+      expect_register(bin_address(entry[95:88], entry[87:80], 1), entry[63:32], 32'hFFFFFFFF,
+                      $sformatf("half 1 after a half 1 read of bank %0d", bank));
+    end
 
     // the latched high half outlives an acquisition
     other = checks[case_word(0, F_CHECK_START) + first];
