@@ -1,0 +1,40 @@
+Run records
+===========
+
+One row per run that decided something. WNS and TNS are setup slack at SS with the
+mode's SDC, hold is the worst hold slack at FF, both in ps. Overflow is the global
+router's, DRC the detailed router's count. Area is the standard-cell area without
+taps, in um2. A dash means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (func, shift, capture)
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - a9f8d00 with AGGRESSORS = 6
+     - placement
+     - 65.5 (flow SDC)
+     - 0
+     - not judged
+     - \-
+     - \-
+     - 5,768
+   * - r02
+     - a9f8d00
+     - placement
+     - 94.5, 716.9, 94.5
+     - 0
+     - -16.9 before the clock tree
+     - \-
+     - \-
+     - 6,340
+
+Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_.
