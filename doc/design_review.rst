@@ -25,8 +25,8 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        to its own clock and each gate seen closed before the other opens. host_clk
        gets the same switch. scan_mode and scan_en change only while scan_clk is
        low, with 60 ns of quiet time.
-     - Pulse check on RTL and final netlist with mode changes at every phase;
-       bench run ``test=scan``
+     - Pulse check (tb/unit/host/pulse_check.sh) on RTL with mode changes at 17
+       phases, to be repeated on the final netlist; bench run ``test=scan``
    * - DR-02
      - An fe reset alone returns the fe configuration copy to defaults while the
        host registers still read as programmed, so later acquisitions bin the wrong
@@ -35,15 +35,15 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
      - The host sends the whole configuration again when fe leaves reset, a
        write during the reset waits for that, and ``host_ack`` waits while the logic
        behind a request is in reset.
-     - Bench run ``test=reset_alone`` (fe reset in mid-traffic, bins checked
-       against the model afterwards, access in the first cycle after release)
+     - Bench run ``test=resets`` (fe reset in mid-traffic, bins checked against
+       the model afterwards, access in the first cycle after release)
    * - DR-03
      - With both FIFO pointers at 20, an fe reset zeroes the write pointer while
        proc reads it, so proc computes 12 entries and accumulates stale slots.
      - serious
      - The FIFO is emptied by a flush handshake and no side zeroes a pointer that
        the other still reads. An acquisition through an fe or proc reset ends.
-     - Bench runs ``test=reset_alone`` and ``test=reset_min`` (minimum length,
+     - Bench runs ``test=resets`` and ``test=short_resets`` (minimum length,
        swept across FIFO and register transfers)
    * - DR-04
      - For up to four fe cycles after a reset or a configuration load, the
@@ -52,8 +52,8 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
      - minor
      - No victim edge is taken from a word that entered before the event or from
        the five words after it.
-     - Bench runs ``test=reset_alone`` and ``test=two_acquisitions``, edge by edge
-       against the model
+     - Bench runs ``test=resets``, ``test=reconfig`` and ``test=requests`` (edges
+       not taken around a configuration load), against the model
    * - DR-05
      - The kit's model of the SRAM is single-ported with other pin names and ORs
        each write into the word, so a zero-fill changes nothing.
@@ -69,7 +69,7 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
      - serious
      - proc pops whenever the FIFO is not empty and accumulates only while an
        acquisition runs after its clear.
-     - Bench run ``test=two_acquisitions``
+     - Bench run ``test=reconfig``
    * - DR-07
      - The lane checker misses PRBS11 and PRBS13, and a lane stuck at 0 satisfies
        every predictor and locks.
@@ -116,7 +116,7 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
      - Each aligner carries its aggressor's valid through the history, each FIFO
        entry has a valid bit per slot, and a slot adds nothing for an edge whose
        four history words are not all valid.
-     - Bench run ``test=meet`` (aggressor valid low while the victim runs)
+     - Bench run ``test=requests`` (aggressor words with ``lane_valid`` low)
    * - DR-14
      - A host reset during an acquisition returned the configuration to defaults
        and resent it to fe, so the running acquisition mixed two victims and ended
@@ -124,7 +124,8 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
      - serious
      - A host reset ends a running acquisition as ABORTED, and proc accepts no arm
        until the default configuration has been loaded (CONFIG_READY).
-     - Bench run ``test=meet`` (host reset during an acquisition)
+     - Bench run ``test=resets`` (host reset during an acquisition, no arm
+       before the defaults reach proc)
    * - DR-15
      - A bin read that meets an arm had no defined outcome: waiting hangs the port
        until the acquisition ends, and not waiting steals the bank's read port or
@@ -133,7 +134,8 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
      - A bin read that meets a clear or a running acquisition completes at once
        with 0 and READ_REFUSED. A read already accepted in proc finishes before the
        clear starts.
-     - Bench run ``test=meet`` (reads during the clear and while running)
+     - Bench run ``test=requests`` (bin reads during the clear and RUNNING, a
+       bin read swept against an arm)
    * - DR-16
      - In capture the read register loads unknown SRAM output, so the
        read-register-to-adder leg of the bank loop is never tested at speed.
@@ -141,4 +143,5 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
      - In scan_mode the SRAM wrapper blocks writes and returns its write data,
        which comes from scanned result registers. The bypass select is in the
        941 ps read path.
-     - Capture-mode timing of the loop through the bypass in every signoff run
+     - Capture-mode timing of the loop through the bypass (run r02 onwards);
+       the bin bank unit bench checks the bypass in scan_mode
