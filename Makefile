@@ -20,19 +20,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place check-floorplan test-floorplan-check clean FORCE
+.PHONY: all synth floorplan place cts route final ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
 
 # stamps
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # stamp holds the settings (the shared head of config.mk, the stage's own
 # section and any setting given on the command line) and the hashes of its
 # scripts and of the stage before, and is rewritten only when that differs.
-stage_settings = awk '/^\# (synthesis|floorplan|placement)$$/ { section = substr($$0, 3) } \
+stage_settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|final)$$/ { section = substr($$0, 3) } \
   section == "" || section == "$(1)"' flow/config.mk
 
 define newline
@@ -91,6 +94,59 @@ $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
+
+# clock tree
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,clock tree,$(STAMPS)/place.sha flow/cts_pre.tcl flow/cts_post.tcl)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+# routing
+$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,routing,$(STAMPS)/cts.sha)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-grt do-route
+
+# final
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,final,$(STAMPS)/route.sha)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha
+	$(ORFS) do-finish
+
+# flow checks on the placed design: constraints, macros and supplies
+check-placed:
+	DATABASE=$(RESULTS)/3_place.odb $(OPENROAD) -exit -no_init -threads $(NUM_CORES) scripts/check_placed.tcl
+
+# the same check with a constraint that names a port the design lacks, which must fail it
+test-check-placed:
+	tests/cases/placed/run.sh $(RESULTS)/3_place.odb
+
+# setup and hold per mode at SS and FF, one session a mode
+mode-timing:
+	for mode in func shift capture; do \
+	  DATABASE=$(if $(DATABASE),$(DATABASE),$(RESULTS)/3_place.odb) MODE=$$mode REPORT=$(WORK_HOME)/mode_timing_$$mode.txt \
+	    $(OPENROAD) -exit -no_init -threads 4 scripts/mode_timing.tcl > $(WORK_HOME)/mode_timing_$$mode.log 2>&1 || exit 1; \
+	  cat $(WORK_HOME)/mode_timing_$$mode.txt; \
+	done
+
+# continuous integration: the function checks beside the flow through placement,
+# then the early sign-off and the project's own checks on the placed database
+CI_OUT = $(WORK_HOME)/ci
+ci:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/kluang_xce.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function \
+	  > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory place NUM_CORES=8 > $(CI_OUT)/place.log 2>&1; place=$$?; \
+	wait $$function; function_status=$$?; \
+	cat $(CI_OUT)/function.log; \
+	if [ $$place -ne 0 ]; then tail -40 $(CI_OUT)/place.log; echo "place: failed"; exit 1; fi; \
+	if [ $$function_status -ne 0 ]; then echo "function checks: failed"; exit 1; fi
+	signoff run signoff/kluang_xce.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
+	$(MAKE) --no-print-directory check-placed test-check-placed check-floorplan test-floorplan-check
+	@echo "7 passed, 0 failed"
 
 # floorplan and scan targets on the placed design
 # The check reads what the flow left and fails on anything missing, so it

@@ -63,3 +63,21 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# clock tree
+# The SRAM clock pins come off the clock nets for the tree and go onto their
+# bank's leaves after it. Timing repair then runs in our own hook, after the
+# SDC has been read again against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export KLUANG_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M5
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+
+# final
+export USE_FILL = 1

@@ -13,7 +13,7 @@ foreach entry $::sram_clock_pins {
   set best_net NULL
   set best_distance -1
   foreach flop [$block getInsts] {
-    if { ![string match "${bank}.*" [$flop getName]] } {
+    if { [string first "${bank}." [$flop getName]] != 0 } {
       continue
     }
     set clock [$flop findITerm CLK]
@@ -40,7 +40,14 @@ source $::env(KLUANG_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The platform bars every *xp* cell for pin access, which also bars the HB delay
+# cells. Hold repair at the SRAM inputs and the lane port registers needs them:
+# one HB cell replaces two or three plain buffers there.
+unset_dont_use [get_lib_cells HB*]
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
+global_connect

@@ -1,4 +1,8 @@
 # Placement summary: cells, utilization, Vt mix and setup slack per clock at the slow corner
+
+# Buffers added by placement and repair join the supply nets here.
+global_connect
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -37,4 +37,15 @@ taps, in um2. A dash means the run did not reach that stage.
      - \-
      - 6,340
 
-Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_.
+   * - r03
+     - a9f8d00, first CTS hooks
+     - clock tree, hold repair stopped
+     - \-
+     - \-
+     - -15.3 after 9,601 buffers
+     - \-
+     - \-
+     - +6.6% in repair
+
+Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_,
+`r03 <r03-clock-tree-hold.rst>`_.

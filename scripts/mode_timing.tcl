@@ -1,9 +1,6 @@
 # Setup and hold slack of one mode per clock on a placed or routed database, at SS and FF.
 # openroad -exit scripts/mode_timing.tcl with DATABASE=... MODE=func|shift|capture [REPORT=file]
 # One session a mode, because constraints and case analysis of a mode stay set once read.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set ::env(PLATFORM_DIR) $platform
-set libs $platform/lib/NLDM
 set database $::env(DATABASE)
 set modes $::env(MODE)
 
@@ -16,27 +13,8 @@ if { ![file exists $database] } {
   fail "no database $database"
 }
 
-# corners
-define_corners slow fast
-foreach vt {L SL R} {
-  set flavour [dict get {L LVT SL SLVT R RVT} $vt]
-  foreach {corner tag} {slow SS fast FF} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      # the platform's own dated views, as the flow reads them
-      set file [lsearch -all -inline -not [glob -nocomplain $libs/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz] *_250407.*]
-      if { [llength $file] != 1 } {
-        fail "no single $group $flavour $tag Liberty"
-      }
-      read_liberty -corner $corner [lindex $file 0]
-    }
-    read_liberty -corner $corner [lindex [glob $libs/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_*.lib] 0]
-  }
-}
-foreach corner {slow fast} {
-  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
-}
+source [file join [file dirname [info script]] read_libraries.tcl]
 read_db $database
-source $platform/setRC.tcl
 source [file join [file dirname [info script]] .. flow layer_rc.tcl]
 
 set lines {}

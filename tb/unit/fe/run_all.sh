@@ -1,5 +1,5 @@
 #!/bin/sh
-# Runs every fe unit bench and then checks that each bad input in cases/ fails
+# Runs every fe unit bench and then checks that each bad input in tests/cases/fe fails
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tb/unit/fe
 passed=0
@@ -38,11 +38,11 @@ done
 check "$here/run_fifo.sh" wrap 1 1
 
 core="$root/rtl/fe_core.v $root/rtl/lane_port.v $root/rtl/lane_checker.v $root/rtl/slot_crossbar.v $root/rtl/aggressor_aligner.v"
-expect_fail env CORE_SOURCES="$(echo $core | sed "s#$root/rtl/fe_core.v#$here/cases/fe_core_short_holdoff.v#")" "$here/run_core.sh" bins 1
-expect_fail env CORE_SOURCES="$(echo $core | sed "s#$root/rtl/lane_checker.v#$here/cases/lane_checker_early_unlock.v#")" "$here/run_core.sh" prbs 1
-expect_fail "$here/run_aligner.sh" 1 "$here/cases/aggressor_aligner_swapped_transition.v"
-expect_fail env FIFO_SOURCE="$here/cases/edge_fifo_direct_reset.v" "$here/run_fifo.sh" resets 1 1
-expect_fail env FLUSH_SOURCE="$here/cases/flush_control_no_recovery.v" "$here/run_fifo.sh" start 1 1
+expect_fail env CORE_SOURCES="$(echo $core | sed "s#$root/rtl/fe_core.v#$root/tests/cases/fe/fe_core_short_holdoff.v#")" "$here/run_core.sh" bins 1
+expect_fail env CORE_SOURCES="$(echo $core | sed "s#$root/rtl/lane_checker.v#$root/tests/cases/fe/lane_checker_early_unlock.v#")" "$here/run_core.sh" prbs 1
+expect_fail "$here/run_aligner.sh" 1 "$root/tests/cases/fe/aggressor_aligner_swapped_transition.v"
+expect_fail env FIFO_SOURCE="$root/tests/cases/fe/edge_fifo_direct_reset.v" "$here/run_fifo.sh" resets 1 1
+expect_fail env FLUSH_SOURCE="$root/tests/cases/fe/flush_control_no_recovery.v" "$here/run_fifo.sh" start 1 1
 
 echo "fe unit benches: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

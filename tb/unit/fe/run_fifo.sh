@@ -1,7 +1,7 @@
 #!/bin/sh
 # Builds and runs the edge FIFO unit bench: run_fifo.sh TEST SEED [RANDOM_INIT_SEED]
 # FIFO_SOURCE=FILE or FLUSH_SOURCE=FILE runs it on another FIFO or flush control,
-# such as a bad input in cases/.
+# such as a bad input in tests/cases/fe.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/fe-dev/edge_fifo_tb
