@@ -47,5 +47,15 @@ taps, in um2. A dash means the run did not reach that stage.
      - \-
      - +6.6% in repair
 
+   * - r04
+     - 360b7ab
+     - clock tree
+     - 22.3, 709.6, 22.3
+     - 0
+     - -12.5 (414 fe_clk endpoints)
+     - \-
+     - \-
+     - 47,713 cells
+
 Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_,
-`r03 <r03-clock-tree-hold.rst>`_.
+`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_.
