@@ -24,9 +24,10 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 | Die | 3:2, long edge south | 180 x 120 um (core 173.52 x 115.68 um) | r02, a9f8d00 |
 | Throughput | 1 victim edge per proc_clk cycle | FIGURE edges_per_kcycle 1000 | bench, a33d826 |
 | Bench, coverage, mutants | pass, 90% lines and branches | 10 runs pass; 99.7% lines, 99.6% branches; mutants 30/30 and 18/20 | signoff --only, a33d826 |
-| Hold at SS and FF | met | not yet judged: no clock tree | |
+| Setup at SS after the clock tree, func / shift / capture | met | +10.3 / +709.6 / +10.3 ps (proc_clk worst) | r04, 360b7ab |
+| Hold at SS and FF | met | FF after the tree: -12.5 ps on 414 fe_clk endpoints (func, capture), -10.8 ps on 16 scan endpoints (shift) | r04, 360b7ab |
 | Insertion delay, skew per domain | at most 350 ps, 80 ps | not yet built | |
-| SLVT share | at most 25% of cells | 0% at placement | r02 |
+| SLVT share | at most 25% of cells | 0% at placement, 0.3% after the tree | r02, r04 |
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Signal routing M1 to M7, power M8 and M9 | | set in the flow, not yet routed | |
 
@@ -37,10 +38,11 @@ AGGRESSORS = 7, the top-level bench (ten runs, all passing, with mutants and
 coverage), the constraints by mode, and the flow through placement with setup met in
 all three modes at SS.
 
-Open: the clock trees, hold repair, routing, GDS and the whole sign-off run (issue of
-the first full pass); the project's own scripts for insertion delay, skew, the pulse
-check on the final netlist, the scan shift simulation and the four-state reset
-simulation. The block is not signed off.
+Open: hold at FF after the clock tree (r04), insertion delay and skew per domain,
+routing, GDS and the whole sign-off run; the project's own scripts for insertion
+delay, skew, the pulse check on the final netlist, the scan shift simulation and the
+four-state reset simulation. The block is not signed off. Mutant survivors 90 and 109
+change nothing that the specification defines at the ports and stay listed.
 
 ## Tools
 
@@ -54,6 +56,8 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, placement and scan stitching into build/kluang_xce |
+| `make cts`, `make route`, `make final` | the later stages, each from the saved database of the one before |
+| `make mode-timing [DATABASE=...]` | setup and hold per mode and clock at SS and FF |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
