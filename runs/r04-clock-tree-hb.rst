@@ -38,7 +38,21 @@ endpoints, which the flow's repair, working from the flow SDC, saw at no worse t
 clocks and budgets, so the first suspect is the port registers' input paths, whose
 reference pin follows the tree. Sixteen shift-mode SI endpoints also fail hold at FF.
 
-Not done in this run: insertion delay and skew per domain (the project's script is
-still to be written), routing and every later stage. Next: count the failing hold
+The tree itself misses both clock targets. OpenSTA's report_clock_latency on
+4_cts.odb with func.sdc, propagated clocks and placement parasitics at SS:
+
+.. code-block:: text
+
+   fe_clk   rise  min 240.38 (u_fe_status.status_data[5])  max 520.77 (u_edge_fifo.memory[7][11])  skew 280.39
+   proc_clk rise  min 250.53 (u_proc_core.u_control.remaining[8])  max 574.89 (g_slot[6].u_bank_a SRAM rclk)  skew 324.36
+
+Insertion delay reaches 521 and 575 ps against 350, and skew 280 and 324 ps against
+80. The longest branches are those behind the 31 clock gates and the SRAM pins hung on
+leaves, which add a leaf buffer's delay after a full-depth branch. This is the first
+thing to change in the next tree: build the gated branches into the balance, and give
+the SRAM pins a branch of their own depth instead of a leaf.
+
+Not done in this run: the project's own insertion delay and skew script (this figure
+is OpenSTA's report, read by hand), routing and every later stage. Next: count the failing hold
 endpoints by kind on 4_1_tree.odb and 4_cts.odb, and repair against each mode's
 SDC.

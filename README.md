@@ -26,7 +26,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 | Bench, coverage, mutants | pass, 90% lines and branches | 10 runs pass; 99.7% lines, 99.6% branches; mutants 30/30 and 18/20 | signoff --only, a33d826 |
 | Setup at SS after the clock tree, func / shift / capture | met | +10.3 / +709.6 / +10.3 ps (proc_clk worst) | r04, 360b7ab |
 | Hold at SS and FF | met | FF after the tree: -12.5 ps on 414 fe_clk endpoints (func, capture), -10.8 ps on 16 scan endpoints (shift) | r04, 360b7ab |
-| Insertion delay, skew per domain | at most 350 ps, 80 ps | not yet built | |
+| Insertion delay, skew per domain | at most 350 ps, 80 ps | first tree at SS: fe 521 / 280 ps, proc 575 / 324 ps (missed) | r04, 360b7ab |
 | SLVT share | at most 25% of cells | 0% at placement, 0.3% after the tree | r02, r04 |
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Signal routing M1 to M7, power M8 and M9 | | set in the flow, not yet routed | |
