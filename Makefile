@@ -1,6 +1,7 @@
 # Kluang-XCE implementation through OpenROAD-flow-scripts, stage by stage
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 WORK_HOME ?= $(CURDIR)/build/kluang_xce
 SDC_SOURCE ?= $(CURDIR)/constraints/flow.sdc

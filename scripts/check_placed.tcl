@@ -34,13 +34,38 @@ foreach line [split $text "\n"] {
 }
 
 # unconstrained endpoints
+# Registers reached by a functional clock and scan_clk at once are the flow SDC's
+# intent, so multiple clocks are not checked. An endpoint that OpenSTA lists as
+# unconstrained but that a set_max_delay bounds (an asynchronous input) passes.
 estimate_parasitics -placement
 utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set text [utl::teeStringEnd]
+set listing ""
 foreach line [split $text "\n"] {
-  if { [regexp {^Warning|unconstrained|no clock|loop} $line] } {
-    fail "check_setup: $line"
+  if { [regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line match verb what] } {
+    set listing $what
+    if { ![string match "unconstrained endpoint*" $what] } {
+      fail "check_setup: $line"
+    }
+    continue
+  }
+  if { $listing ne "" && [regexp {^\s+(\S+)$} $line match pin] } {
+    if { ![string match "unconstrained endpoint*" $listing] } {
+      continue
+    }
+    set endpoint [get_pins -quiet $pin]
+    if { $endpoint == {} } {
+      set endpoint [get_ports -quiet $pin]
+    }
+    if { $endpoint == {} } {
+      fail "unconstrained endpoint $pin"
+      continue
+    }
+    set paths [find_timing_paths -to $endpoint -path_delay max]
+    if { $paths == {} || [get_property [lindex $paths 0] slack] eq "INF" } {
+      fail "unconstrained endpoint $pin"
+    }
   }
 }
 
