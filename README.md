@@ -59,7 +59,7 @@ Python 3.
 | `make cts`, `make route`, `make final` | the later stages, each from the saved database of the one before |
 | `make mode-timing [DATABASE=...]` | setup and hold per mode and clock at SS and FF |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants through `signoff` beside the flow through placement, then `signoff run --early` on the placed database, the placed-design check and the floorplan check, each check also on its bad inputs; about 40 minutes on this machine |
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
 
 build/ is a link to a folder outside the checkout, made by hand, so a clean checkout
