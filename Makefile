@@ -21,13 +21,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts route final ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff own-checks picture outline ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 
@@ -77,21 +78,24 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) do-1_synth
 
 # floorplan
-FLOORPLAN_SCRIPTS = flow/floorplan_size.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS = flow/outline.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 
 $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.odb FORCE
 	$(call stamp,floorplan,$(STAMPS)/synth.sha $(FLOORPLAN_SCRIPTS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+
+# The outline is fixed at RTL freeze from that synthesis, and committed. This rewrites it.
+outline: $(RESULTS)/1_synth.odb
 	@mkdir -p $(LOGS)
-	RESULTS_DIR=$(RESULTS) FLOORPLAN_FILE=$(WORK_HOME)/floorplan.mk \
+	RESULTS_DIR=$(RESULTS) FLOORPLAN_FILE=$(CURDIR)/flow/outline.mk \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/floorplan_size.tcl \
 	  2>&1 | tee $(LOGS)/2_0_floorplan_size.log
-	$(ORFS) do-floorplan
 
 # placement
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,placement,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl)
+	$(call stamp,placement,$(STAMPS)/floorplan.sha flow/global_place_post.tcl flow/clock_roots.tcl flow/scan_stitch.tcl flow/place_report.tcl)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
@@ -103,19 +107,45 @@ $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-# routing
-$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
+# global route
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,routing,$(STAMPS)/cts.sha)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	$(ORFS) do-grt do-route
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
 
-# final
+# detailed route and fill cells
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,routing,$(STAMPS)/grt.sha)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final: metal fill, reports, netlist, parasitics and GDS
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,final,$(STAMPS)/route.sha)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
+
+# sign-off: the whole run on the final layout, then the project's own checks
+# signoff's verdict is its last line. RECORD=1 writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_CORES ?= 8
+signoff: final
+	signoff run signoff/kluang_xce.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) \
+	  2>&1 | tee $(WORK_HOME)/signoff.log; signoff=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	tail -1 $(WORK_HOME)/signoff.log; cat $(WORK_HOME)/own/summary.txt; \
+	test $$signoff -eq 0 -a $$own -eq 0
+
+own-checks:
+	scripts/own_checks.sh $(RESULTS) $(WORK_HOME)/own
+
+# layout picture of the final database, coloured by unit
+picture: $(RESULTS)/6_final.odb
+	DATABASE=$< DEF=$(WORK_HOME)/picture.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(WORK_HOME)/picture.def -rd png_file=$(WORK_HOME)/layout.png
 
 # flow checks on the placed design: constraints, macros and supplies
 check-placed:
@@ -125,13 +155,14 @@ check-placed:
 test-check-placed:
 	tests/cases/placed/run.sh $(RESULTS)/3_place.odb
 
-# setup and hold per mode at SS and FF, one session a mode
+# setup and hold per mode at SS and FF, one session a mode and corner
 mode-timing:
-	for mode in func shift capture; do \
-	  DATABASE=$(if $(DATABASE),$(DATABASE),$(RESULTS)/3_place.odb) MODE=$$mode REPORT=$(WORK_HOME)/mode_timing_$$mode.txt \
-	    $(OPENROAD) -exit -no_init -threads 4 scripts/mode_timing.tcl > $(WORK_HOME)/mode_timing_$$mode.log 2>&1 || exit 1; \
-	  cat $(WORK_HOME)/mode_timing_$$mode.txt; \
-	done
+	for mode in func shift capture; do for corner in slow fast; do \
+	  DATABASE=$(if $(DATABASE),$(DATABASE),$(RESULTS)/3_place.odb) MODE=$$mode CORNER=$$corner \
+	    $(if $(SPEF),SPEF=$(SPEF)) $(if $(PROPAGATED),PROPAGATED=1) REPORT=$(WORK_HOME)/mode_timing_$${mode}_$$corner.txt \
+	    $(OPENROAD) -exit -no_init -threads 4 scripts/mode_timing.tcl > $(WORK_HOME)/mode_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  cat $(WORK_HOME)/mode_timing_$${mode}_$$corner.txt; \
+	done; done
 
 # continuous integration: the function checks beside the flow through placement,
 # then the early sign-off and the project's own checks on the placed database

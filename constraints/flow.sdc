@@ -36,3 +36,13 @@ set_input_delay {*}$outside -max 4000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 4000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# scan_clk: functional ports in shift and capture
+# The test modes time the lane, acquisition and host ports against scan_clk, whose tree
+# reaches the port registers through the controllers. The flow carries those budgets as
+# well, so that hold repair sees them (run r05: six lane port registers missed shift-mode
+# hold by up to 7.5 ps with only the functional budgets here).
+set_input_delay {*}$outside -max 4000 -add_delay [concat $lane_inputs $acquisition_inputs $host_inputs]
+set_input_delay {*}$outside -min 0 -add_delay [concat $lane_inputs $acquisition_inputs $host_inputs]
+set_output_delay {*}$outside -max 4000 -add_delay [concat $lane_outputs $acquisition_outputs $host_outputs]
+set_output_delay {*}$outside -min 0 -add_delay [concat $lane_outputs $acquisition_outputs $host_outputs]

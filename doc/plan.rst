@@ -208,8 +208,10 @@ gated clocks, each behind its own latch-based ICG. The functional gate's enable 
 computed from scan_mode, scan_en and the capture window, in flops clocked by the
 free-running functional clock behind two-stage synchronizers. The scan gate is
 clocked by scan_clk and enabled by scan_mode and scan_en together with a status flop
-that shows the functional gate closed. ASAP7 has no clock mux, so the OR (OR2x2)
-follows the two gates.
+that shows the functional gate closed. ASAP7 has no clock mux, so the OR (OR2x6, the
+strongest, since it drives the wire to the tree root) follows the two gates. The
+two gates and the OR of each controller are fixed beside its clock pin before the
+main placement, so the port net stays short.
 
 * func (scan_mode = 0): the functional gate is open and the scan gate closed.
 * shift (scan_mode = 1, scan_en = 1): the functional gate closes first, and the

@@ -49,7 +49,7 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # floorplan
--include $(WORK_HOME)/floorplan.mk
+include $(FLOW_DIR)/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -58,7 +58,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -68,6 +68,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # The SRAM clock pins come off the clock nets for the tree and go onto their
 # bank's leaves after it. Timing repair then runs in our own hook, after the
 # SDC has been read again against the built tree.
+# The tree is built from each controller's output (the OR's net) and from scan_clk,
+# whose three sinks are the controllers' scan gates. The nets from the clock ports to
+# the controllers stay unbuffered: the gates stand beside the pins (clock_roots.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {fe_clock proc_clock host_clock scan_clk}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

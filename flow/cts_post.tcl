@@ -1,8 +1,12 @@
-# Clock tree, after: SRAM clock pins onto their bank's leaves, then constraints and repair
+# Clock tree, after: SRAM clock pins onto branches of their own, then constraints and repair
 set block [ord::get_db_block]
 
-# The leaf chosen is that of the bank's flop nearest to the SRAM's pins, so the SRAM
-# shares the arrival of the registers that feed it.
+# Each SRAM clock pin loads 25 fF, as much as fifty flops, so hung straight on a leaf
+# the pins slowed it by about 50 ps (run r04), and one buffer for both pins of an SRAM
+# still arrived 30 ps after the flops (run r05). Each pin gets a buffer of its own, of
+# the same cell as the leaf buffer of its bank's nearest flop and fed from that leaf
+# buffer's input net: the SRAM then sits at the depth of the registers that feed it.
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name pin root_name
   set inst [$block findInst $name]
@@ -30,9 +34,29 @@ foreach entry $::sram_clock_pins {
   if { $best_net eq "NULL" } {
     error "no clocked flop of $bank for $name/$pin"
   }
-  [$inst findITerm $pin] connect $best_net
+  set leaf_driver [$best_net getFirstOutput]
+  if { $leaf_driver eq "NULL" } {
+    error "leaf net [$best_net getName] of $name/$pin has no driver"
+  }
+  set leaf [$leaf_driver getInst]
+  set leaf_master [$leaf getMaster]
+  if { ![string match BUF* [$leaf_master getName]] } {
+    error "leaf net [$best_net getName] of $name/$pin is driven by [$leaf getName] ([$leaf_master getName]), not a clock buffer"
+  }
+  set parent [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $pin] connect $net
+  # beside the pin, left of the macro; legalized below
+  $buffer setLocation [expr { [$pin_box xMin] - 3 * [$leaf_master getWidth] }] [expr { $pin_y - [$leaf_master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-puts "cts_post: [llength $::sram_clock_pins] SRAM clock pins on register leaves"
+puts "cts_post: $index SRAM clock pins on buffers of their own"
+detailed_placement
 
 # constraints against the built tree
 set ::clock_tree_built 1

@@ -1,4 +1,6 @@
 # Die and core from the synthesized netlist: 50% utilization, 3:2, SRAM row on the north edge
+# make outline runs it on the RTL freeze synthesis and writes flow/outline.mk, which the
+# floorplan then uses for every later run.
 read_db $::env(RESULTS_DIR)/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,6 +62,7 @@ puts "DIE_AREA  = $die"
 puts "CORE_AREA = $core"
 
 set output [open $::env(FLOORPLAN_FILE) w]
+puts $output "# Outline fixed at RTL freeze, written by flow/floorplan_size.tcl (make outline)"
 puts $output "export DIE_AREA = $die"
 puts $output "export CORE_AREA = $core"
 close $output

@@ -1,4 +1,4 @@
-# Flat synthesis with inferred clock gates, mapped for the slow corner
+# Flat synthesis, mapped for the slow corner
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
@@ -17,10 +17,11 @@ yosys rename -wire
 opt -purge
 
 # clock gates
-# Register groups of 16 or more get the stronger gate. Groups under four keep
-# their enable mux, which is smaller than a gate.
-clockgate -pos ICGx2_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 16
-clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# No clock gate is inferred: each register keeps its enable mux. In the first tree
+# (run r04) the 31 inferred gates sat one level below the tree's leaves, with a tree
+# of their own under each, and the tree builder delayed every other register to
+# match: insertion delay at SS reached 521 ps (fe) and 575 ps (proc) against 350.
+# The only clock gates are the controllers' own, behind the clock_gate wrapper.
 
 # flops and latches
 set dont_use {}

@@ -52,6 +52,23 @@ leaves, which add a leaf buffer's delay after a full-depth branch. This is the f
 thing to change in the next tree: build the gated branches into the balance, and give
 the SRAM pins a branch of their own depth instead of a leaf.
 
+Correction, from a later reading of the same database: the minimum latencies above come
+from the fast corner, since both corners were loaded in that session. Read one corner at
+a time by scripts/clock_tree.tcl (late arrivals at SS, placement parasitics), the tree
+is balanced but deep:
+
+.. code-block:: text
+
+   fe_clk   slow  sinks  3658  insertion  520.8 ps (limit 350)  earliest  496.3  skew   24.5 ps (limit 80)  MISSED
+   proc_clk slow  sinks  4201  insertion  574.9 ps (limit 350)  earliest  485.7  skew   89.2 ps (limit 80)  MISSED
+
+So insertion delay is the main miss. Skew misses only in proc, where the SRAM clock
+pins, hung on leaves, arrive last. The fe path to a flop behind an inferred gate shows
+where the time goes: 97 ps at the port (its BUFx2 driver into 23 fF of wire to the
+controller, which the placer had put on the west edge), 84 ps in two buffers the tree
+builder added ahead of the controller, 123 ps in the ICG and the OR2x2, 170 ps of tree
+to the inferred gate and 80 ps below it.
+
 Not done in this run: the project's own insertion delay and skew script (this figure
 is OpenSTA's report, read by hand), routing and every later stage. Next: count the failing hold
 endpoints by kind on 4_1_tree.odb and 4_cts.odb, and repair against each mode's

@@ -1,8 +1,11 @@
-# Setup and hold slack of one mode per clock on a placed or routed database, at SS and FF.
-# openroad -exit scripts/mode_timing.tcl with DATABASE=... MODE=func|shift|capture [REPORT=file]
-# One session a mode, because constraints and case analysis of a mode stay set once read.
+# Setup and hold slack of one mode per clock on a placed or routed database, at one corner.
+# openroad -exit scripts/mode_timing.tcl with DATABASE=... MODE=func|shift|capture
+#   CORNER=slow|fast [SPEF=file] [PROPAGATED=1] [REPORT=file]
+# One session a mode and corner, because constraints and case analysis of a mode stay set
+# once read, and with both corners loaded the port budgets that follow the tree mix them.
 set database $::env(DATABASE)
 set modes $::env(MODE)
+set corner $::env(CORNER)
 
 proc fail { message } {
   puts "mode_timing: $message"
@@ -13,6 +16,7 @@ if { ![file exists $database] } {
   fail "no database $database"
 }
 
+set ::library_corners [list $corner]
 source [file join [file dirname [info script]] read_libraries.tcl]
 read_db $database
 source [file join [file dirname [info script]] .. flow layer_rc.tcl]
@@ -30,10 +34,14 @@ foreach mode $modes {
   if { [info exists ::env(PROPAGATED)] } {
     set_propagated_clock [all_clocks]
   }
-  estimate_parasitics -placement
+  if { [info exists ::env(SPEF)] } {
+    read_spef $::env(SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    foreach {corner check} {slow max fast min slow min} {
+    foreach check {max min} {
       set paths [find_timing_paths -path_group $name -path_delay $check -corner $corner -group_path_count 1]
       if { $paths == {} } {
         lappend lines [format "%-8s %-9s %-5s %-5s no path" $mode $name $corner [dict get {max setup min hold} $check]]

@@ -3,9 +3,16 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set libs $platform/lib/NLDM
 
-define_corners slow fast
+# ::library_corners, if set before sourcing, narrows the corners to some of slow and fast.
+if { ![info exists ::library_corners] } {
+  set ::library_corners {slow fast}
+}
+define_corners {*}$::library_corners
 foreach flavour {LVT SLVT RVT} {
   foreach {corner tag} {slow SS fast FF} {
+    if { [lsearch -exact $::library_corners $corner] < 0 } {
+      continue
+    }
     foreach group {AO INVBUF OA SIMPLE} {
       # the platform's own dated views, as the flow reads them
       set file [lsearch -all -inline -not [glob -nocomplain $libs/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz] *_250407.*]
@@ -18,6 +25,6 @@ foreach flavour {LVT SLVT RVT} {
     read_liberty -corner $corner [lindex [glob $libs/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_*.lib] 0]
   }
 }
-foreach corner {slow fast} {
+foreach corner $::library_corners {
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }

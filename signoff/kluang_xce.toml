@@ -1,10 +1,14 @@
 include = "signoff/kluang_xce.limits.toml"
 design = "design.json"
 
+# the flow's work folder under build/ (another with -D work=NAME)
+[vars]
+work = "kluang_xce"
+
 [files]
-synth = "build/kluang_xce/results/asap7/kluang_xce/base/1_2_yosys.v"
-odb = "build/kluang_xce/results/asap7/kluang_xce/base/6_final.odb"
-gds = "build/kluang_xce/results/asap7/kluang_xce/base/6_final.gds"
+synth = "build/$work/results/asap7/kluang_xce/base/1_2_yosys.v"
+odb = "build/$work/results/asap7/kluang_xce/base/6_final.odb"
+gds = "build/$work/results/asap7/kluang_xce/base/6_final.gds"
 
 # modes
 [[mode]]

@@ -760,6 +760,10 @@ module kluang_xce_tb;
     fe_rst_n = 1'b0;
     proc_rst_n = 1'b0;
     host_rst_n = 1'b0;
+    // The resets start low, so no falling edge marks the power-on reset. A netlist
+    // from a random state may show host_ack before the first host_clk edge.
+    last_host_reset = $realtime;
+    last_proc_reset = $realtime;
     clocks_on = 1'b1;
     #(200.0);
     fe_rst_n = 1'b1;

@@ -18,7 +18,7 @@ module ICGx2_ASAP7_75t_L (
 
 endmodule
 
-module OR2x2_ASAP7_75t_L (
+module OR2x6_ASAP7_75t_L (
   input  wire A,
   input  wire B,
   output wire Y

@@ -13,7 +13,6 @@ status=0
 for case in sram_off_grid lanes_swapped missing_placement; do
   case_work=$scratch/$case
   mkdir -p "$case_work/$results"
-  cp "$work/floorplan.mk" "$case_work/" || exit 1
   cp "$work/$results/1_synth.odb" "$case_work/$results/" || exit 1
   case $case in
     sram_off_grid) expected="is off the 2.16 um grid" ;;
