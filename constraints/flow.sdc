@@ -42,7 +42,14 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # reaches the port registers through the controllers. The flow carries those budgets as
 # well, so that hold repair sees them (run r05: six lane port registers missed shift-mode
 # hold by up to 7.5 ps with only the functional budgets here).
-set_input_delay {*}$outside -max 4000 -add_delay [concat $lane_inputs $acquisition_inputs $host_inputs]
-set_input_delay {*}$outside -min 0 -add_delay [concat $lane_inputs $acquisition_inputs $host_inputs]
-set_output_delay {*}$outside -max 4000 -add_delay [concat $lane_outputs $acquisition_outputs $host_outputs]
-set_output_delay {*}$outside -min 0 -add_delay [concat $lane_outputs $acquisition_outputs $host_outputs]
+set functional_inputs [concat $lane_inputs $acquisition_inputs $host_inputs]
+set functional_outputs [concat $lane_outputs $acquisition_outputs $host_outputs]
+set_input_delay {*}$outside -max 4000 -add_delay $functional_inputs
+set_input_delay {*}$outside -min 0 -add_delay $functional_inputs
+set_output_delay {*}$outside -max 4000 -add_delay $functional_outputs
+set_output_delay {*}$outside -min 0 -add_delay $functional_outputs
+# These budgets hold only while scan_clk clocks the registers. Against the functional
+# clocks the ports keep their own budgets above, and a scan_clk launch into fe or proc
+# would meet the 941 ps crossing bound with a 4 ns input delay.
+set_false_path -from [get_clocks scan_clk] -through $functional_inputs -to [get_clocks {fe_clk proc_clk host_clk}]
+set_false_path -from [get_clocks {fe_clk proc_clk host_clk}] -through $functional_outputs -to [get_clocks scan_clk]

@@ -241,6 +241,14 @@ SS), 210 ps in the tree and keeps 30 ps in hand. The tree is routed on M5 to M7 
 strong buffers, and the SRAM clock pins hang on the register tree. Skew within each
 of fe and proc is at most 80 ps, SRAM pins included.
 
+To keep to that budget, each controller's two gates and its OR stand beside the clock
+pin, with one buffer there for the controller's own registers, so the port's driver
+sees a short net. The tree is built from the OR's output, and synthesis infers no
+clock gates, since gated branches are balanced by delaying every other register. Each
+SRAM clock pin gets a buffer of the leaf cell, fed from the net that feeds its bank's
+nearest leaf buffer. Insertion delay and skew count the registers and SRAM pins behind
+the controller, not the controller's own registers ahead of its gates.
+
 Test protocol
 ~~~~~~~~~~~~~
 
@@ -339,8 +347,14 @@ Floorplan
 The die is a 3:2 rectangle with its long edge south, sized at 50% starting
 utilization from the synthesized area of cells and macros, with every flop counted
 at its scan twin's area (SDFHx1 0.3645 um2 against DFFHQNx1 0.2916 um2), since scan
-is swapped in right after the floorplan. The estimate of about 180 x 120 um is
-replaced by the figure from the first synthesis in the run records.
+is swapped in right after the floorplan.
+
+The RTL was frozen at commit 64c9162, and the outline was fixed from that commit's
+synthesis (flow/outline.mk, written by ``make outline``): 6,456 um2 of cells with
+8,030 flops at scan area and 3,933 um2 of SRAMs give a core of 176.76 x 117.84 um at
+49.9%, inside a die of 183.24 x 122.16 um (22,385 um2) with the SRAM row at
+y = 86.40 um. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 Data runs south to north.
 

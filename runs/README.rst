@@ -57,5 +57,15 @@ taps, in um2. A dash means the run did not reach that stage.
      - \-
      - 47,713 cells
 
+   * - r05
+     - 64c9162 in part (build lead-b)
+     - clock tree
+     - 22.0, 595.6, 22.0
+     - 0
+     - 3.8 (func), -6.2 (shift, 6 endpoints)
+     - \-
+     - \-
+     - 49,171 cells
+
 Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_,
-`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_.
+`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_.
