@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts grt route final signoff own-checks picture outline ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff own-checks picture outline ci-own test-own-checks ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
@@ -178,7 +178,37 @@ ci:
 	if [ $$function_status -ne 0 ]; then echo "function checks: failed"; exit 1; fi
 	signoff run signoff/kluang_xce.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
 	$(MAKE) --no-print-directory check-placed test-check-placed check-floorplan test-floorplan-check
-	@echo "7 passed, 0 failed"
+	$(MAKE) --no-print-directory ci-own
+	@echo "17 passed, 0 failed"
+
+# the project's own checks that run before routing, each also on its bad inputs: reset
+# X-check and pulse check on the RTL, scan shift on the placed netlist, outline and cell mix
+ci-own:
+	@mkdir -p $(CI_OUT)
+	RESET_BUILD=$(CI_OUT)/reset scripts/reset_xcheck.sh
+	RESET_BUILD=$(CI_OUT)/reset_cases tests/cases/reset/run.sh
+	PULSE_BUILD=$(CI_OUT)/pulse scripts/pulse_check.sh --rtl
+	for bad in tests/cases/clock_controller_*.v; do \
+	  if PULSE_BUILD=$(CI_OUT)/pulse_bad scripts/pulse_check.sh --rtl --controller $$bad > $(CI_OUT)/pulse_bad.log 2>&1; then \
+	    echo "$$bad: pulse check passed a broken controller"; exit 1; \
+	  else echo "$$bad: pulse check failed as it must"; fi; \
+	done
+	DATABASE=$(RESULTS)/3_place.odb NETLIST=$(CI_OUT)/3_place.v $(OPENROAD) -exit -no_init scripts/write_netlist.tcl > $(CI_OUT)/netlist.log 2>&1
+	SCAN_BUILD=$(CI_OUT)/scan scripts/scan_shift.sh $(CI_OUT)/3_place.v $(subst /results/,/reports/,$(RESULTS))/scan_chains.rpt
+	SCAN_BUILD=$(CI_OUT)/scan_cases tests/cases/scan/run.sh $(CI_OUT)/3_place.v
+	DATABASE=$(RESULTS)/2_floorplan.odb $(OPENROAD) -exit -no_init scripts/outline.tcl
+	tests/cases/outline/run.sh $(RESULTS)/2_floorplan.odb
+	DATABASE=$(RESULTS)/3_place.odb $(OPENROAD) -exit -no_init scripts/cell_mix.tcl
+	tests/cases/cell_mix/run.sh $(RESULTS)/3_place.odb
+
+# the own checks' bad inputs on the final layout (clock tree, pulse and scan on the netlist)
+test-own-checks:
+	tests/cases/clock_tree/run.sh $(RESULTS)/6_final.odb
+	tests/cases/pulse/run.sh $(RESULTS)/6_final.v
+	SCAN_BUILD=$(WORK_HOME)/own/scan_cases tests/cases/scan/run.sh $(RESULTS)/6_final.v
+	RESET_BUILD=$(WORK_HOME)/own/reset_cases tests/cases/reset/run.sh $(RESULTS)/6_final.v
+	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/cell_mix.tcl
+	tests/cases/cell_mix/run.sh $(RESULTS)/6_final.odb
 
 # floorplan and scan targets on the placed design
 # The check reads what the flow left and fails on anything missing, so it

@@ -25,8 +25,8 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        to its own clock and each gate seen closed before the other opens. host_clk
        gets the same switch. scan_mode and scan_en change only while scan_clk is
        low, with 60 ns of quiet time.
-     - Pulse check (tb/unit/host/pulse_check.sh) on RTL with mode changes at 17
-       phases, to be repeated on the final netlist; bench run ``test=scan``
+     - Pulse check (scripts/pulse_check.sh) on the RTL and on the final netlist,
+       with mode changes at 17 phases; bench run ``test=scan``
    * - DR-02
      - An fe reset alone returns the fe configuration copy to defaults while the
        host registers still read as programmed, so later acquisitions bin the wrong
@@ -101,7 +101,7 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
      - The controller's ICG and OR take about 90 ps at SS, not 70.
      - minor
      - Budget 90 ps, leaving 30 ps in the 350 ps cap.
-     - Insertion delay script on every routed run
+     - Insertion delay script (scripts/clock_tree.tcl) on every routed run
    * - DR-12
      - Fourteen macros with 6 um channels and stock halos need 187 um against
        about 184 um.

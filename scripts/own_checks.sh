@@ -28,6 +28,7 @@ run_check() {
   printf '%-16s %-5s exit %3d  %s\n' "$key" "$verdict" "$status" "$log" | tee -a "$summary"
 }
 
+reports=${results/\/results\//\/reports\/}
 database=$results/6_final.odb
 spef=$results/6_final.spef
 netlist=$results/6_final.v
@@ -45,8 +46,9 @@ run_check outline 10 env DATABASE="$results/2_floorplan.odb" openroad -exit -no_
 # simulations
 run_check pulse_rtl 30 scripts/pulse_check.sh --rtl
 run_check pulse_netlist 60 scripts/pulse_check.sh --netlist "$netlist"
-run_check scan_shift 60 scripts/scan_shift.sh "$netlist"
-run_check reset_xcheck 20 scripts/reset_xcheck.sh
+run_check scan_shift 60 env SCAN_BUILD="$out/scan" scripts/scan_shift.sh "$netlist" "$reports/scan_chains.rpt"
+run_check reset_xcheck 20 env RESET_BUILD="$out/reset" scripts/reset_xcheck.sh
+run_check reset_xcheck_netlist 30 env RESET_BUILD="$out/reset_netlist" scripts/reset_xcheck.sh --netlist "$netlist"
 
 # every miss listed, and no row left for a check that passed
 status=0

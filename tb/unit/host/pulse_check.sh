@@ -10,7 +10,7 @@ mkdir -p "$build"
 image="$build/pulse_check.vvp"
 
 iverilog -g2005 -o "$image" \
-  tb/unit/host/clock_controller_tb.v tb/unit/host/pulse_monitor.v tb/cells/asap7_cells.v \
+  tb/unit/host/clock_controller_tb.v tb/pulse/pulse_monitor.v tb/cells/asap7_cells.v \
   rtl/sync_bits.v rtl/reset_sync.v rtl/clock_gate.v rtl/clock_or.v \
   "$controller" rtl/host_clock_switch.v || { echo "PULSE CHECK FAIL: $controller does not compile"; exit 1; }
 

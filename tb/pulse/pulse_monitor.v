@@ -12,6 +12,10 @@ module pulse_monitor #(
   integer func_count;
   integer scan_count;
   integer errors;
+  integer func_width_min;
+  integer func_width_max;
+  integer scan_width_min;
+  integer scan_width_max;
   time    func_rise_time;
   time    func_fall_time;
   time    scan_rise_time;
@@ -27,6 +31,10 @@ module pulse_monitor #(
     func_count = 0;
     scan_count = 0;
     errors = 0;
+    func_width_min = 0;
+    func_width_max = 0;
+    scan_width_min = 0;
+    scan_width_max = 0;
     func_rise_time = 0;
     func_fall_time = 0;
     scan_rise_time = 0;
@@ -67,10 +75,22 @@ module pulse_monitor #(
     #1;
     if (armed) begin
       if ((pulse_rise == func_rise_time) && (pulse_fall == func_fall_time)) begin
+        if ((func_count == 0) || (pulse_fall - pulse_rise < func_width_min)) begin
+          func_width_min = pulse_fall - pulse_rise;
+        end
+        if (pulse_fall - pulse_rise > func_width_max) begin
+          func_width_max = pulse_fall - pulse_rise;
+        end
         func_count = func_count + 1;
         previous_func_pulse = last_func_pulse;
         last_func_pulse = pulse_rise;
       end else if ((pulse_rise == scan_rise_time) && (pulse_fall == scan_fall_time)) begin
+        if ((scan_count == 0) || (pulse_fall - pulse_rise < scan_width_min)) begin
+          scan_width_min = pulse_fall - pulse_rise;
+        end
+        if (pulse_fall - pulse_rise > scan_width_max) begin
+          scan_width_max = pulse_fall - pulse_rise;
+        end
         scan_count = scan_count + 1;
       end else begin
         errors = errors + 1;
