@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts grt route final signoff own-checks picture outline ci-own test-own-checks ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco signoff own-checks picture outline ci-own test-own-checks ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
@@ -49,6 +49,7 @@ COMMAND_SETTINGS = $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command li
 
 define stamp
 	$(file >$@.new,$(COMMAND_SETTINGS))
+	@sed -i -e "s/^[[:space:]]*//" -e "/^$$$$/d" $@.new
 	@{ $(call stage_settings,$(1)); sha256sum $(2); } >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
@@ -128,19 +129,31 @@ $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	$(ORFS) do-finish do-gds
 
-# sign-off: the whole run on the final layout, then the project's own checks
+# ECO on the routed block (flow/eco.tcl), then the final reports and GDS of the eco variant
+ECO_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/eco
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(STAMPS)/eco.sha: $(RESULTS)/6_final.odb FORCE
+	$(call stamp,final,$(STAMPS)/final.sha flow/eco.tcl)
+
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# sign-off: the whole run on the final layout beside the project's own checks
 # signoff's verdict is its last line. RECORD=1 writes the run's figures to
 # runs/signoff.csv.
 SIGNOFF_CORES ?= 8
-signoff: final
-	signoff run signoff/kluang_xce.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) \
+signoff: eco
+	{ $(MAKE) --no-print-directory own-checks > $(WORK_HOME)/own-checks.log 2>&1; echo $$? > $(WORK_HOME)/own-checks.status; } & \
+	signoff run signoff/kluang_xce.toml -D variant=eco -j $(SIGNOFF_CORES) $(if $(RECORD),--record) \
 	  2>&1 | tee $(WORK_HOME)/signoff.log; signoff=$${PIPESTATUS[0]}; \
-	$(MAKE) --no-print-directory own-checks; own=$$?; \
-	tail -1 $(WORK_HOME)/signoff.log; cat $(WORK_HOME)/own/summary.txt; \
+	wait; own=$$(cat $(WORK_HOME)/own-checks.status); \
+	tail -1 $(WORK_HOME)/signoff.log; cat $(WORK_HOME)/own-checks.log; \
 	test $$signoff -eq 0 -a $$own -eq 0
 
 own-checks:
-	scripts/own_checks.sh $(RESULTS) $(WORK_HOME)/own
+	scripts/own_checks.sh $(ECO_RESULTS) $(WORK_HOME)/own
 
 # layout picture of the final database, coloured by unit
 picture: $(RESULTS)/6_final.odb

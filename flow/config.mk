@@ -84,4 +84,6 @@ export MIN_CLK_ROUTING_LAYER = M5
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 
 # final
-export USE_FILL = 1
+# The ASAP7 platform ships no metal fill rules (FILL_CONFIG), so the final stage copies the
+# routed database without metal fill. Filler cells are placed after detailed routing.
+export USE_FILL = 0

@@ -2,7 +2,8 @@ Run records
 ===========
 
 One row per run that decided something. WNS and TNS are setup slack at SS with the
-mode's SDC, hold is the worst hold slack at FF, both in ps. Overflow is the global
+mode's SDC, hold is the worst hold slack at FF (from r06 on, the worst of signoff's
+corners), both in ps. Overflow is the global
 router's, DRC the detailed router's count. Area is the standard-cell area without
 taps, in um2. A dash means the run did not reach that stage.
 
@@ -67,5 +68,15 @@ taps, in um2. A dash means the run did not reach that stage.
      - \-
      - 49,171 cells
 
+   * - r06
+     - 3a5f088
+     - GDS and the whole sign-off run
+     - 35.4, 630.7, 35.4
+     - 0
+     - -9.0 (FF), -11.5 (shift, SS)
+     - 0
+     - 0 (router); 204 DRC markers
+     - 49,404 cells, 6,947.7 um2
+
 Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_,
-`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_.
+`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_.

@@ -1,14 +1,16 @@
 include = "signoff/kluang_xce.limits.toml"
 design = "design.json"
 
-# the flow's work folder under build/ (another with -D work=NAME)
+# the flow's work folder under build/ and the flow variant of the final layout (make
+# signoff uses -D variant=eco, the ECO on the routed block)
 [vars]
 work = "kluang_xce"
+variant = "base"
 
 [files]
 synth = "build/$work/results/asap7/kluang_xce/base/1_2_yosys.v"
-odb = "build/$work/results/asap7/kluang_xce/base/6_final.odb"
-gds = "build/$work/results/asap7/kluang_xce/base/6_final.gds"
+odb = "build/$work/results/asap7/kluang_xce/$variant/6_final.odb"
+gds = "build/$work/results/asap7/kluang_xce/$variant/6_final.gds"
 
 # modes
 [[mode]]
@@ -46,6 +48,11 @@ what = "unread_input"
 names = ["host_wdata[24]", "host_wdata[25]", "host_wdata[26]", "host_wdata[27]", "host_wdata[28]", "host_wdata[29]", "host_wdata[30]", "host_wdata[31]"]
 reason = "no register has a writable field above bit 23 (PRBS is the widest), so the top byte of the write data is ignored"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, added by the scan stitch where a chain passes from one clock tree to the next; each is open while its clock is low, so the next tree's first flop takes the bit half a scan_clk period later"
+
 # crossings: synchronizers
 [[crossing]]
 scheme = "synchroniser"
@@ -55,9 +62,9 @@ reason = "Gray write and read pointers of the edge FIFO with the Gray-ordered fl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_edge_fifo.drop_count", "u_fe_reset_pipeline.reset_out_n"]
+from = ["u_edge_fifo.drop_count", "u_fe_reset_pipeline.*"]
 to = ["u_edge_fifo.u_status_sync.stage1"]
-reason = "Gray count of dropped victim edges and the fe reset level, into proc"
+reason = "Gray count of dropped victim edges and the fe reset level, into proc; synthesis names the reset level after one of the reset pipeline's register copies"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -66,9 +73,9 @@ reason = "request and answer levels of the configuration load, status snapshot a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fe_reset_pipeline.reset_out_n", "u_proc_reset_pipeline.reset_out_n", "u_host_reset_pipeline.reset_out_n"]
+from = ["u_fe_reset_pipeline.*", "u_proc_reset_pipeline.*", "u_host_reset_pipeline.*"]
 to = ["u_fe_reset_notice.stage1", "u_proc_reset_notice.stage1", "u_host_reset_notice.stage1"]
-reason = "reset notices: each domain's synchronized reset level into the host domain (FE_RESET_SEEN, PROC_RESET_SEEN) or into proc (host reset)"
+reason = "reset notices: each domain's synchronized reset level into the host domain (FE_RESET_SEEN, PROC_RESET_SEEN) or into proc (host reset); synthesis names the level after one of the reset pipeline's register copies"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,6 +116,14 @@ scheme = "other"
 from = ["fe_rst_n", "proc_rst_n", "host_rst_n"]
 modes = ["shift", "capture"]
 reason = "in scan_mode the reset ports drive their domains directly through the synchronizers' bypass, and the test controller changes them only while the clocks are stopped"
+
+# crossings: scan outputs
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out*"]
+modes = ["func", "capture"]
+reason = "each scan_out is the last flop of a chain, clocked by its functional tree in func and capture, and read by the tester only in shift, when scan_clk clocks that flop"
 
 # crossings: clock switches
 [[crossing]]

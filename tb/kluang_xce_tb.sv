@@ -554,8 +554,11 @@ module kluang_xce_tb;
       fail($sformatf("lane_lock is %02h in fe reset", lane_lock));
   end
 
+  // scan_out is tied low only until the chains are stitched, so on the final netlist it
+  // carries chain data. The bench asks only that it is known; scripts/scan_shift.sh
+  // checks the shift itself.
   always @(negedge host_clk or posedge scan_clk or negedge scan_clk) begin
-    if (watch_scan_out && scan_out != '0)
+    if (watch_scan_out && $isunknown(scan_out))
       fail($sformatf("scan_out is %02h", scan_out));
   end
 

@@ -1,0 +1,75 @@
+# ECO on the routed block: hold repair with a wider margin and stronger clock buffers for
+# the controllers' own registers, written as 6_1_fill.odb of the flow variant eco.
+#
+# The first sign-off run (r06) found hold misses of up to 12 ps at SS, TT and FF on SRAM
+# read addresses and one lane port register, with extracted parasitics, where the flow's
+# repair had left 5 ps against its estimates. It also found a 74 ps clock slew at TT
+# (limit 60) on the proc controller's registers, behind their BUFx4.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set eco_results [file join [file dirname $::env(RESULTS_DIR)] eco]
+set eco_reports [file join [file dirname $::env(REPORTS_DIR)] eco]
+file mkdir $eco_results $eco_reports
+
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+# cells before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# controller register clocks
+foreach controller {u_fe_clock u_proc_clock u_host_clock} {
+  set buffer [get_cells ${controller}_register_clock_buffer]
+  if { $buffer eq "" } {
+    error "eco: no register clock buffer for $controller"
+  }
+  replace_cell $buffer BUFx12f_ASAP7_75t_L
+}
+
+# hold
+# HB delay cells serve hold repair here too (flow/cts_post.tcl).
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets of new, resized or moved cells lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $eco_results/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc

@@ -8,41 +8,72 @@ squared per bin in fourteen 128x64 two-port SRAMs on a 1.0625 GHz core clock. Th
 host reads the bins over a 125 MHz register port. The block is signed off flat in
 ASAP7 at 941 ps (SS, 0.63 V, 100 C) in three modes (func, shift, capture).
 
-![placement](runs/r02-placement-a7.png)
+![layout](runs/r06-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the design review in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). Run records are in
+[runs/](runs/README.rst).
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 64c9162. The outline was fixed from that synthesis
+(flow/outline.mk): die 183.24 x 122.16 um, die_area_um2 22,384.6, core 176.76 x
+117.84 um, 50.15% starting utilization with every flop at scan area, fourteen SRAMs in
+one row at y = 86.40 um on the 2.16 um grid.
 
 ## Targets and results
 
-| Target | Required | Measured | Run, commit |
+Figures are from run r06 (commit 3a5f088, whole layout and `signoff run`) unless the
+row names another run. Proc figures that include SRAM pins or the power of the SRAMs
+rest on the typical-only SRAM model and are estimates.
+
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 43,445 at AGGRESSORS = 7 | r02, a9f8d00 |
-| Setup at SS, placed, func / shift / capture | WNS no worse than -47 ps | +94.5 / +716.9 / +94.5 ps (fe_clk worst) | r02, a9f8d00 |
-| Starting utilization | 50% | 50% at the floorplan, 51.2% after placement | r02, a9f8d00 |
-| Die | 3:2, long edge south | 180 x 120 um (core 173.52 x 115.68 um) | r02, a9f8d00 |
-| Throughput | 1 victim edge per proc_clk cycle | FIGURE edges_per_kcycle 1000 | bench, a33d826 |
-| Bench, coverage, mutants | pass, 90% lines and branches | 10 runs pass; 99.7% lines, 99.6% branches; mutants 30/30 and 18/20 | signoff --only, a33d826 |
-| Setup at SS after the clock tree, func / shift / capture | met | +10.3 / +709.6 / +10.3 ps (proc_clk worst) | r04, 360b7ab |
-| Hold at SS and FF | met | FF after the tree: -12.5 ps on 414 fe_clk endpoints (func, capture), -10.8 ps on 16 scan endpoints (shift) | r04, 360b7ab |
-| Insertion delay, skew per domain | at most 350 ps, 80 ps | first tree at SS: fe 521 / 280 ps, proc 575 / 324 ps (missed) | r04, 360b7ab |
-| SLVT share | at most 25% of cells | 0% at placement, 0.3% after the tree | r02, r04 |
-| Static IR drop | at most 3% per rail | not yet measured | |
-| Signal routing M1 to M7, power M8 and M9 | | set in the flow, not yet routed | |
+| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 49,404 at AGGRESSORS = 7 (45,772 synthesized) | r06 |
+| Setup at SS, func / shift / capture | met | +35.4 / +630.7 / +35.4 ps | r06 |
+| Hold at SS, TT and FF, every mode | met | missed: -11.5 ps (shift, SS, one lane port register), -9.0 ps (func and capture, FF, SRAM read addresses); ECO stage written, not yet signed off | r06 |
+| Insertion delay, fe / proc, SS | at most 350 ps | 247.9 / 288.2 ps (extracted) | r06 |
+| Skew, fe / proc, SS and FF | at most 80 ps | 23.0 / 46.0 ps at SS, 18.5 / 41.9 ps at FF | r06 |
+| Clock slew (signoff clocks) | at most 60 ps | 74.3 ps at TT on 10 controller registers (missed) | r06 |
+| SLVT share | at most 25% of cells | 0.22% | r06 |
+| Starting utilization, die | 50%, 3:2, long edge south | 50.15%, 183.24 x 122.16 um | r06 |
+| Static IR drop | at most 3% per rail | 2.99% (20.9 mV) | r06 |
+| Signal routing M1 to M7, power M8 and M9 | | routed, no router violation; DRC: 180 M6.W.2 and 24 V7.M7.EN.1 markers in the grid's via stacks (missed) | r06 |
+| Throughput | 1 victim edge per proc_clk cycle | FIGURE edges_per_kcycle 1000 | r06 |
+| Bench, coverage, mutants | pass, 90% lines and branches | 10 runs pass; 99.7% lines, 99.6% branches; mutants 100% and 90% | r06 |
+| Gate-level simulation | every run on both netlists | all pass on the synthesized netlist; test=scan failed on the final netlist (bench expectation, corrected, not yet rerun) | r06 |
+| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass (RTL 6 runs, netlist 4 runs) | r06 |
+| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1000 to 1001 flops | r06 |
+| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r06 |
+| Power on the workload | | 164.1 mW, 131.1 mW of it in the SRAMs (estimate) | r06 |
 
 ## What is closed and what is open
 
-Closed: the specification and review table, the reference model, the full RTL at
-AGGRESSORS = 7, the top-level bench (ten runs, all passing, with mutants and
-coverage), the constraints by mode, and the flow through placement with setup met in
-all three modes at SS.
+The block is not signed off. The first whole sign-off run (r06) passed 22 checks, the
+project's own checks all passed, and the clock targets are met at SS and FF.
 
-Open: hold at FF after the clock tree (r04), insertion delay and skew per domain,
-routing, GDS and the whole sign-off run; the project's own scripts for insertion
-delay, skew, the pulse check on the final netlist, the scan shift simulation and the
-four-state reset simulation. The block is not signed off. Mutant survivors 90 and 109
-change nothing that the specification defines at the ports and stay listed.
+Closed since then by configuration, on the same layout: the scan lockup latches are
+listed as allowed latches, and the crossings list the scan outputs and the reset
+pipelines' registers (`signoff run --only crossings,structure` passes).
+
+Open, each with its row in signoff/pending:
+
+* Hold misses of up to 11.5 ps and the 74 ps controller clock slew. The ECO stage
+  (flow/eco.tcl, `make eco`) repairs both on the routed database; it is written and
+  has not been signed off.
+* DRC in the power grid: M6 pads 1.6 um tall and V7 cuts without M7 enclosure where the
+  M5 straps join the M8 straps. The grid needs M6 and M7 straps, which takes a new
+  floorplan and layout.
+* gatesim test=scan on the final netlist: the bench expected scan_out low, which holds
+  only before the chains are stitched. The check now asks that scan_out is known, which
+  Verilator, being two-state, cannot fail; the shift is covered by the scan shift script.
+* runs/signoff.csv, which waits for a run with nothing open but the pending items.
+* The own checks' bad inputs on the final layout (make test-own-checks) were not run;
+  those that need no routing run in CI.
+
+Mutant survivors 90 and 109 of the first session were not drawn in r06 (mutants 100%
+and 90%). The SRAM model is typical only, so SRAM timing and power are estimates.
 
 ## Tools
 
@@ -55,12 +86,26 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, scan swap, placement and scan stitching into build/kluang_xce |
-| `make cts`, `make route`, `make final` | the later stages, each from the saved database of the one before |
-| `make mode-timing [DATABASE=...]` | setup and hold per mode and clock at SS and FF |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants through `signoff` beside the flow through placement, then `signoff run --early` on the placed database, the placed-design check and the floorplan check, each check also on its bad inputs; about 40 minutes on this machine |
+| `make signoff` | the whole build to GDS, then `signoff run signoff/kluang_xce.toml` (every check, three modes, SS and FF) and the project's own checks; `RECORD=1` writes runs/signoff.csv |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into build/kluang_xce; a stage reruns when the content of its inputs changes |
+| `make own-checks` | the project's own checks on the final layout (below), each miss listed in signoff/pending |
+| `make test-own-checks` | the own checks on their bad inputs, on the final layout |
+| `make mode-timing DATABASE=... [PROPAGATED=1] [SPEF=...]` | setup and hold per mode and clock, one corner per session |
+| `make outline` | rewrites flow/outline.mk from the synthesized netlist (done at RTL freeze) |
+| `make picture` | layout picture of the final database |
+| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the scan shift on the placed netlist, outline and cell mix, each also on its bad inputs; about 35 minutes here |
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
+
+The project's own checks, for what `signoff` does not measure:
+
+| Script | Measures | Bad inputs |
+|---|---|---|
+| scripts/clock_tree.tcl | insertion delay (at most 350 ps) and skew (at most 80 ps) of fe_clk and proc_clk, SRAM pins included, one corner per session | tests/cases/clock_tree |
+| scripts/cell_mix.tcl | SLVT share, at most 25% of cells | tests/cases/cell_mix |
+| scripts/outline.tcl | 3:2 outline, long edge south, 50% starting utilization, SRAM grid | tests/cases/outline |
+| scripts/pulse_check.sh | two full-width pulses per capture trigger and none in shift or on a mode change, on the RTL and the final netlist, mode changes at 17 phases | tests/cases/pulse, tests/cases/clock_controller_*.v |
+| scripts/scan_shift.sh | a shift through all eight chains on a netlist, chains balanced within 10% | tests/cases/scan |
+| scripts/reset_xcheck.sh | no control output unknown after reset, Icarus from an all-X start, RTL and netlist | tests/cases/reset |
 
 build/ is a link to a folder outside the checkout, made by hand, so a clean checkout
 starts empty.
