@@ -1,9 +1,11 @@
-# ECO on the routed block: hold repair with a wider margin and stronger clock buffers for
+# ECO on the routed block: hold repair on extracted parasitics and stronger clock buffers for
 # the controllers' own registers, written as 6_1_fill.odb of the flow variant eco.
 #
 # The first sign-off run (r06) found hold misses of up to 12 ps at SS, TT and FF on SRAM
 # read addresses and one lane port register, with extracted parasitics, where the flow's
-# repair had left 5 ps against its estimates. It also found a 74 ps clock slew at TT
+# repair had left 5 ps against its estimates. With the final SPEF read here, the repair
+# sees signoff's figures (-8.956 ps at the worst SRAM address), so 8 ps of margin covers
+# the rerouted nets. It also found a 74 ps clock slew at TT
 # (limit 60) on the proc controller's registers, behind their BUFx4.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -33,14 +35,31 @@ foreach controller {u_fe_clock u_proc_clock u_host_clock} {
     error "eco: no register clock buffer for $controller"
   }
   replace_cell $buffer BUFx12f_ASAP7_75t_L
+  # The wider cell overlaps the fixed OR beside it, so it is freed for legalization.
+  [$block findInst ${controller}_register_clock_buffer] setPlacementStatus PLACED
 }
 
 # hold
 # HB delay cells serve hold repair here too (flow/cts_post.tcl).
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -verbose
+
+# Only new and resized cells may move. In the first ECO run (r07) the legalizer shifted
+# their neighbours, and the router then found a scan flop's SE pin without access.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+       [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
@@ -66,7 +85,35 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A pin that the router finds without an access point (DRT-1231) has its net's wires
+# taken off too, and the route is run again.
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+    break
+  }
+  # The Tcl error carries only the message id, so the pin is read from the log.
+  set text $message
+  set log [file join $::env(LOG_DIR) eco.log]
+  if { [file exists $log] } {
+    set channel [open $log]
+    append text "\n" [read $channel]
+    close $channel
+  }
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if { $attempt >= 3 || $found eq {} } {
+    error "eco: detailed route failed: $message"
+  }
+  set pin_name [lindex $found end]
+  set pin_name [string map {\\ {}} $pin_name]
+  set separator [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr { $separator - 1 }]]]
+  set net [[$inst findITerm [string range $pin_name [expr { $separator + 1 }] end]] getNet]
+  puts "eco: $pin_name without access, net [$net getName] routed again"
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -78,5 +78,15 @@ taps, in um2. A dash means the run did not reach that stage.
      - 0 (router); 204 DRC markers
      - 49,404 cells, 6,947.7 um2
 
+   * - r07
+     - ECO on r06 (flow/eco.tcl)
+     - ECO, two attempts stopped
+     - \-
+     - \-
+     - -5.7 (shift, lane_tie[3]) inside the ECO
+     - \-
+     - 99 after two iterations, then DRT-1231
+     - +57 hold buffers
+
 Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_,
-`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_.
+`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_, `r07 <r07-eco.rst>`_.
