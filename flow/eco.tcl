@@ -104,10 +104,13 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { $attempt >= 3 || $found eq {} } {
     error "eco: detailed route failed: $message"
   }
+  # The database keeps the escapes in instance names that the log prints.
   set pin_name [lindex $found end]
-  set pin_name [string map {\\ {}} $pin_name]
   set separator [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr { $separator - 1 }]]]
+  if { $inst eq "NULL" } {
+    error "eco: no instance for $pin_name"
+  }
   set net [[$inst findITerm [string range $pin_name [expr { $separator + 1 }] end]] getNet]
   puts "eco: $pin_name without access, net [$net getName] routed again"
   if { [$net getWire] ne "NULL" } {

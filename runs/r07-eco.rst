@@ -27,8 +27,15 @@ Attempts, in order:
        had moved its neighbours
    * - 3
      - 8 ps
-     - unchanged cells locked during legalization, and a route that meets DRT-1231 takes
-       the named pin's net off and runs again; running when this record was written
+     - unchanged cells locked during legalization: 542 nets routed again, 398 violations
+       and 60 after one iteration, then DRT-1231 on the same SE pin
+       (u_fe_core.g_checker[2].u_lane_checker.previous[19]), so the cause is not the
+       neighbours' moves; the retry could not find the instance, because it stripped
+       the escapes that the database keeps in instance names
+   * - 4
+     - 8 ps
+     - the retry looks the instance up by its escaped name; running when this record
+       was written
 
 One hold miss is out of the ECO's reach. lane_tie[3] to its port register misses hold by
 5.7 ps in shift mode against scan_clk, and any delay added on that input eats into the
