@@ -34,8 +34,17 @@ Attempts, in order:
        the escapes that the database keeps in instance names
    * - 4
      - 8 ps
-     - the retry looks the instance up by its escaped name; running when this record
-       was written
+     - the retry looks the instance up by its escaped name: it took net5760 (the SE pin's
+       scan_en branch) off and routed again (467 violations, then 60 after the first
+       iterations), and met DRT-1231 on another pin,
+       u_fe_core.g_aligner[3].u_aggressor_aligner.newer_data[22]/D; its third route was
+       running when this record was written
+
+Both pins had access in r06's route, and in attempts 3 and 4 only the new and resized
+cells moved, so a new cell placed beside each pin is the likely cause; the pins'
+neighbourhoods were not inspected. The ECO script now
+pads new cells by two sites on either side during legalization. That change has not
+been run yet.
 
 One hold miss is out of the ECO's reach. lane_tie[3] to its port register misses hold by
 5.7 ps in shift mode against scan_clk, and any delay added on that input eats into the
