@@ -56,17 +56,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# New cells keep two sites from their neighbours, so that no existing pin loses its
-# router access (run r07: DRT-1231 on a scan flop's SE pin, twice).
-set new_cells {}
-foreach inst [$block getInsts] {
-  if { ![dict exists $before [$inst getName]] } {
-    lappend new_cells [$inst getName]
-  }
-}
-if { $new_cells ne {} } {
-  set_placement_padding -instances [get_cells $new_cells] -left 2 -right 2
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

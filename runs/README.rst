@@ -80,7 +80,7 @@ taps, in um2. A dash means the run did not reach that stage.
 
    * - r07
      - ECO on r06 (flow/eco.tcl)
-     - ECO, three attempts stopped
+     - ECO, five attempts stopped
      - \-
      - \-
      - -5.7 (shift, lane_tie[3]) inside the ECO

@@ -37,19 +37,17 @@ Attempts, in order:
      - the retry looks the instance up by its escaped name: it took net5760 (the SE pin's
        scan_en branch) off and routed again (467 violations, then 60 after the first
        iterations), and met DRT-1231 on another pin,
-       u_fe_core.g_aligner[3].u_aggressor_aligner.newer_data[22]/D; its third route was
-       running when this record was written
+       u_fe_core.g_aligner[3].u_aggressor_aligner.newer_data[22]/D; stopped there
+   * - 5
+     - 8 ps
+     - new cells padded by two sites in legalization (12 threads): 392 violations, then
+       DRT-1231 on the same SE pin as attempts 2 to 4 at the second iteration; stopped
 
-Both pins had access in r06's route, and in attempts 3 and 4 only the new and resized
-cells moved, so a new cell placed beside each pin is the likely cause; the pins'
-neighbourhoods were not inspected. The ECO script now
-pads new cells by two sites on either side during legalization. That change has not
-been run yet.
+The padding did not help, so a new cell beside the pin is not the cause, and the
+padding was taken out of the script again. The pin had access in r06's route. What
+changes for it in the ECO is the incremental global route and the rerouted nets around
+it; its neighbourhood and guides were not inspected. The next step is to look at that
+pin in the ECO's database, or to take every wire off and route again from the guides.
 
-One hold miss is out of the ECO's reach. lane_tie[3] to its port register misses hold by
-5.7 ps in shift mode against scan_clk, and any delay added on that input eats into the
-lane's func-mode setup at SS, which the repair will not trade. It needs either a
-useful skew on that register's clock or a shift-mode exception on the port registers' D
-pins, which take no data while scan_en is 1, with its proof.
-
-Not done: the sign-off of the ECO's layout.
+Not done: no ECO attempt reached a routed layout, so none was signed off. Attempt 5 ran
+at 12 threads, the others at 8.

@@ -61,9 +61,9 @@ Open, each with its row in signoff/pending:
 
 * Hold misses of up to 11.5 ps and the 74 ps controller clock slew. The ECO stage
   (flow/eco.tcl, `make eco`) repairs them on the routed database with the final SPEF.
-  Its attempts stopped in legalization and then at pins without router access
-  (DRT-1231, r07), likely blocked by the new cells; the script now pads new cells by
-  two sites, which has not been run. No ECO layout has been signed off.
+  Its five attempts stopped, in legalization and then at pins without router access
+  (DRT-1231, r07), which padding the new cells did not cure. No ECO layout has been
+  routed or signed off.
   One miss is out of its reach: lane_tie[3] to its port register stays 5.7 ps short in
   shift, because delay there would break the lane's setup at SS.
 * DRC in the power grid: M6 pads 1.6 um tall and V7 cuts without M7 enclosure where the
