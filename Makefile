@@ -129,7 +129,9 @@ $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	$(ORFS) do-finish do-gds
 
-# ECO on the routed block (flow/eco.tcl), then the final reports and GDS of the eco variant
+# ECO on the routed block (flow/eco.tcl), then the final reports and GDS of the eco variant.
+# It does not route yet (run r07), so make signoff signs off the base variant; once it
+# does, signoff takes -D variant=eco.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/eco
 eco: $(ECO_RESULTS)/6_final.odb
 
@@ -144,16 +146,16 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
 # signoff's verdict is its last line. RECORD=1 writes the run's figures to
 # runs/signoff.csv.
 SIGNOFF_CORES ?= 8
-signoff: eco
+signoff: final
 	{ $(MAKE) --no-print-directory own-checks > $(WORK_HOME)/own-checks.log 2>&1; echo $$? > $(WORK_HOME)/own-checks.status; } & \
-	signoff run signoff/kluang_xce.toml -D variant=eco -j $(SIGNOFF_CORES) $(if $(RECORD),--record) \
+	signoff run signoff/kluang_xce.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) \
 	  2>&1 | tee $(WORK_HOME)/signoff.log; signoff=$${PIPESTATUS[0]}; \
 	wait; own=$$(cat $(WORK_HOME)/own-checks.status); \
 	tail -1 $(WORK_HOME)/signoff.log; cat $(WORK_HOME)/own-checks.log; \
 	test $$signoff -eq 0 -a $$own -eq 0
 
 own-checks:
-	scripts/own_checks.sh $(ECO_RESULTS) $(WORK_HOME)/own
+	scripts/own_checks.sh $(RESULTS) $(WORK_HOME)/own
 
 # layout picture of the final database, coloured by unit
 picture: $(RESULTS)/6_final.odb

@@ -1,8 +1,8 @@
 include = "signoff/kluang_xce.limits.toml"
 design = "design.json"
 
-# the flow's work folder under build/ and the flow variant of the final layout (make
-# signoff uses -D variant=eco, the ECO on the routed block)
+# the flow's work folder under build/ and the flow variant of the final layout (-D
+# variant=eco for the ECO on the routed block)
 [vars]
 work = "kluang_xce"
 variant = "base"

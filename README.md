@@ -90,7 +90,8 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole build to GDS, then `signoff run signoff/kluang_xce.toml` (every check, three modes, SS and FF) and the project's own checks; `RECORD=1` writes runs/signoff.csv |
+| `make signoff` | the whole build to GDS, then `signoff run signoff/kluang_xce.toml` (every check, three modes, SS, TT and FF) beside the project's own checks; `RECORD=1` writes runs/signoff.csv |
+| `make eco` | the ECO on the routed block (flow/eco.tcl) as the flow variant eco; it does not route yet (r07) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into build/kluang_xce; a stage reruns when the content of its inputs changes |
 | `make own-checks` | the project's own checks on the final layout (below), each miss listed in signoff/pending |
 | `make test-own-checks` | the own checks on their bad inputs, on the final layout |
