@@ -31,6 +31,24 @@ def reconnect(text, name, pin, net):
     return text[:found.start()] + body + text[found.end():]
 
 
+def driven_by_logic(design, net):
+    """Whether the net's driver, followed back through buffers and inverters, is a logic gate."""
+    for _ in range(64):
+        if not isinstance(net, str):
+            return False
+        found, net = design.driver(net)
+        if found is None:
+            return False
+        name, _ = found
+        master, pins = design.instances[name]
+        role = scan_chains.kind(master)
+        if role in ("buffer", "inverter"):
+            net = pins.get("A")
+            continue
+        return role == "logic"
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -54,7 +72,18 @@ def main():
     # chain still shifts, one stage short, and this flop is on no chain.
     victim = flops[middle]
     if args.mode == "functional":
-        net = pin_net(statement(text, victim).group(0), "D").group(1)
+        # The stage must take a net that logic drives: a D net driven, through buffers
+        # or inverters, by another scan flop's QN would still shift as a shorter chain.
+        # That happened on a netlist placed in CI (8 flops then stood on no chain, so the
+        # check failed, but not in the way this case tests).
+        for offset in range(len(flops) - middle - 1):
+            victim = flops[middle + offset]
+            net = pin_net(statement(text, victim).group(0), "D").group(1)
+            if driven_by_logic(design, design.instances[victim][1].get("D")):
+                middle += offset
+                break
+        else:
+            sys.exit(f"break_chain: no stage of chain {args.chain} after {middle} has a D net driven by logic")
         text = reconnect(text, victim, "SI", net)
         print(f"break_chain: SI of {victim} (chain {args.chain}, stage {middle}) now on its D net {net.strip()}")
     else:

@@ -33,7 +33,9 @@ python3 "$here/break_chain.py" "$1" "$cases/$broken.v" --chain 3 --mode function
 "$root/scripts/scan_shift.sh" "$cases/$broken.v" > "$cases/$broken.log" 2>&1
 result=$?
 failing=$(grep -c '^chain [0-9]*: FAIL' "$cases/$broken.log")
-if [ $result -eq 1 ] && [ "$failing" -eq 1 ] && grep -q '^chain 3: FAIL.*scan_out never follows scan_in' "$cases/$broken.log"; then
+# The trace must stop at the logic; the shift may still see scan_out follow scan_in
+# through that logic, so the case does not ask which of the two the report names.
+if [ $result -eq 1 ] && [ "$failing" -eq 1 ] && grep -q '^chain 3: FAIL.*trace leaves the scan path' "$cases/$broken.log"; then
   echo "$broken: fails, as it should ($(grep '^chain 3: FAIL' "$cases/$broken.log" | cut -c1-150))"
 else
   cat "$cases/$broken.log"
