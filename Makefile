@@ -103,7 +103,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 
 # clock tree
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,clock tree,$(STAMPS)/place.sha flow/cts_pre.tcl flow/cts_post.tcl)
+	$(call stamp,clock tree,$(STAMPS)/place.sha flow/cts_pre.tcl flow/cts_post.tcl flow/scan_clock_balance.tcl)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts

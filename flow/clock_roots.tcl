@@ -77,7 +77,9 @@ proc place_fixed_near { block inst x y } {
   error "clock_roots: no free site for [$inst getName] near ($x, $y)"
 }
 
-set register_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# A BUFx4 gave 74 ps of slew at TT on the proc controller's registers in run r06
+# (limit 60); the flow's repair does not size it, as it is fixed, so it is a BUFx12f.
+set register_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 set roots {
   u_fe_clock   fe_clk

@@ -76,7 +76,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KLUANG_SDC = $(PROJECT_DIR)/constraints/flow.sdc
-export HOLD_SLACK_MARGIN = 5
+# In run r06 the flow's repair left the SRAM read addresses 9 ps short of hold at FF
+# in sign-off's extracted timing, where the flow's own estimate had them met with the
+# 5 ps margin; the margin is therefore 15 ps.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 
 # routing

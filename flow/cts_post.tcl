@@ -64,6 +64,15 @@ source $::env(KLUANG_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan_clk at one mean arrival in every domain; the port budgets of the test modes are
+# then set again against the balanced tree
+source [file join [file dirname [info script]] scan_clock_balance.tcl]
+if { $::scan_clock_balance_buffers > 0 } {
+  source $::env(KLUANG_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # The platform bars every *xp* cell for pin access, which also bars the HB delay
 # cells. Hold repair at the SRAM inputs and the lane port registers needs them:
 # one HB cell replaces two or three plain buffers there.

@@ -86,13 +86,12 @@ puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 
-# A pin that the router finds without an access point (DRT-1231) has its net's wires
-# taken off too, and the route is run again.
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
-    break
-  }
-  # The Tcl error carries only the message id, so the pin is read from the log.
+# A pin that the router finds without an access point (DRT-1231) stopped every
+# incremental route of run r07, on scan flop pins of nets that the ECO had not
+# touched, also after those nets' wires were taken off. The route then starts again
+# from the global route's guides with every signal wire taken off, which the routed
+# wires can no longer block.
+if { [catch { detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
   set text $message
   set log [file join $::env(LOG_DIR) eco.log]
   if { [file exists $log] } {
@@ -100,22 +99,18 @@ for { set attempt 1 } { 1 } { incr attempt } {
     append text "\n" [read $channel]
     close $channel
   }
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if { $attempt >= 3 || $found eq {} } {
+  if { ![regexp {DRT-1231} $text] } {
     error "eco: detailed route failed: $message"
   }
-  # The database keeps the escapes in instance names that the log prints.
-  set pin_name [lindex $found end]
-  set separator [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr { $separator - 1 }]]]
-  if { $inst eq "NULL" } {
-    error "eco: no instance for $pin_name"
+  set stripped 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
   }
-  set net [[$inst findITerm [string range $pin_name [expr { $separator + 1 }] end]] getNet]
-  puts "eco: $pin_name without access, net [$net getName] routed again"
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
+  puts "eco: DRT-1231 in the incremental route; $stripped nets routed again from their guides"
+  detailed_route -output_drc $eco_reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
