@@ -35,7 +35,8 @@ final: $(RESULTS)/6_final.odb
 # stamps
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # stamp holds the settings (the shared head of config.mk, the stage's own
-# section and any setting given on the command line) and the hashes of its
+# section and any flow setting given on the command line; the sign-off and
+# report targets' own settings are left out) and the hashes of its
 # scripts and of the stage before, and is rewritten only when that differs.
 stage_settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|final)$$/ { section = substr($$0, 3) } \
   section == "" || section == "$(1)"' flow/config.mk
@@ -45,7 +46,7 @@ define newline
 
 endef
 COMMAND_SETTINGS = $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))), \
-  $(if $(filter-out NUM_CORES WORK_HOME,$(name)),$(name) = $($(name))$(newline))))
+  $(if $(filter-out NUM_CORES WORK_HOME RECORD SIGNOFF_CORES DATABASE SPEF PROPAGATED,$(name)),$(name) = $($(name))$(newline))))
 
 define stamp
 	$(file >$@.new,$(COMMAND_SETTINGS))

@@ -88,5 +88,25 @@ taps, in um2. A dash means the run did not reach that stage.
      - 99 after two iterations, then DRT-1231
      - +57 hold buffers
 
+   * - r07, attempt 6
+     - ECO on r06, eco.tcl of 2d78406
+     - ECO: DRT-1231 again, then every wire off and routed from the guides
+     - \-
+     - \-
+     - not judged
+     - \-
+     - 60 router violations left
+     - +57 hold buffers
+
+   * - r08
+     - 2d78406
+     - GDS and the whole sign-off run
+     - 38.8, 627.5, 38.8
+     - 0
+     - -0.98 (capture, FF, one endpoint); shift SS +20.4
+     - 0
+     - 0 (router); no M6.W.2 or V7.M7.EN.1
+     - 51,622 cells, 7,159.8 um2
+
 Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_,
-`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_, `r07 <r07-eco.rst>`_.
+`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_, `r07 <r07-eco.rst>`_, `r08 <r08-second-signoff.rst>`_.

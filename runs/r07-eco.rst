@@ -49,5 +49,11 @@ changes for it in the ECO is the incremental global route and the rerouted nets 
 it; its neighbourhood and guides were not inspected. The next step is to look at that
 pin in the ECO's database, or to take every wire off and route again from the guides.
 
+Attempt 6 (eco.tcl of commit 2d78406, 6 threads, r06's database copied aside): the
+incremental route met DRT-1231 again; the stage then took the wires off all 50,121
+signal nets and routed again from the guides. That route ended with 60 violations
+(11,030 after the first iteration, 1,722 after the third), so the ECO layout is not
+clean and was not signed off; the violations have not been read yet.
+
 Not done: no ECO attempt reached a routed layout, so none was signed off. Attempt 5 ran
 at 12 threads, the others at 8.

@@ -8,7 +8,7 @@ squared per bin in fourteen 128x64 two-port SRAMs on a 1.0625 GHz core clock. Th
 host reads the bins over a 125 MHz register port. The block is signed off flat in
 ASAP7 at 941 ps (SS, 0.63 V, 100 C) in three modes (func, shift, capture).
 
-![layout](runs/r06-layout.png)
+![layout](runs/r08-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the design review in
@@ -24,59 +24,58 @@ one row at y = 86.40 um on the 2.16 um grid.
 
 ## Targets and results
 
-Figures are from run r06 (commit 3a5f088, whole layout and `signoff run`) unless the
+Figures are from run r08 (commit 2d78406, whole layout and `signoff run`) unless the
 row names another run. Proc figures that include SRAM pins or the power of the SRAMs
 rest on the typical-only SRAM model and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 49,404 at AGGRESSORS = 7 (45,772 synthesized) | r06 |
-| Setup at SS, func / shift / capture | met | +35.4 / +630.7 / +35.4 ps | r06 |
-| Hold at SS, TT and FF, every mode | met | missed: -11.5 ps (shift, SS, one lane port register), -9.0 ps (func and capture, FF, SRAM read addresses); ECO stage written, not yet signed off | r06 |
-| Insertion delay, fe / proc, SS | at most 350 ps | 247.9 / 288.2 ps (extracted) | r06 |
-| Skew, fe / proc, SS and FF | at most 80 ps | 23.0 / 46.0 ps at SS, 18.5 / 41.9 ps at FF | r06 |
-| Clock slew (signoff clocks) | at most 60 ps | 74.3 ps at TT on 10 controller registers (missed) | r06 |
-| SLVT share | at most 25% of cells | 0.22% | r06 |
-| Starting utilization, die | 50%, 3:2, long edge south | 50.15%, 183.24 x 122.16 um | r06 |
-| Static IR drop | at most 3% per rail | 2.99% (20.9 mV) | r06 |
-| Signal routing M1 to M7, power M8 and M9 | | routed, no router violation; DRC: 180 M6.W.2 and 24 V7.M7.EN.1 markers in the grid's via stacks (missed) | r06 |
-| Throughput | 1 victim edge per proc_clk cycle | FIGURE edges_per_kcycle 1000 | r06 |
-| Bench, coverage, mutants | pass, 90% lines and branches | 10 runs pass; 99.7% lines, 99.6% branches; mutants 100% and 90% | r06 |
-| Gate-level simulation | every run on both netlists | all pass on the synthesized netlist; test=scan failed on the final netlist (bench expectation, corrected, not yet rerun) | r06 |
-| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass (RTL 6 runs, netlist 4 runs) | r06 |
-| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1000 to 1001 flops | r06 |
-| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r06 |
-| Power on the workload | | 164.1 mW, 131.1 mW of it in the SRAMs (estimate) | r06 |
+| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 51,622 at AGGRESSORS = 7 (45,772 synthesized) | r08 |
+| Setup at SS, func / shift / capture | met | +38.8 / +627.5 / +38.8 ps | r08 |
+| Hold at SS, TT and FF, every mode | met | missed by 0.98 ps at one endpoint (capture, FF, host_addr[3]); shift at SS +20.4 ps, func at FF +6.9 ps | r08 |
+| Insertion delay, fe / proc, SS | at most 350 ps | 258.7 / 302.2 ps (extracted) | r08 |
+| Skew, fe / proc, SS and FF | at most 80 ps | 23.7 / 52.1 ps at SS, 18.7 / 46.7 ps at FF | r08 |
+| Clock slew (signoff clocks) | at most 60 ps | 72.3 ps at TT on 10 proc controller registers (missed) | r08 |
+| Slew, capacitance (signoff electrical) | Liberty and SDC limits | 4 pins at 323.5 ps against 320 (missed) | r08 |
+| SLVT share | at most 25% of cells | 0.23% | r08 |
+| Starting utilization, die | 50%, 3:2, long edge south | 50.15%, 183.24 x 122.16 um | r08 |
+| Static IR drop | at most 3% per rail | 3.41% on VDD (missed; r06: 2.99%) | r08 |
+| Signal routing M1 to M7, power M8 and M9 | | routed, no router violation; DRC clean but for the two pending rows that no longer match | r08 |
+| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r08 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.7% lines, 99.6% branches; mutants 100% and 90% | r08 |
+| Gate-level simulation | every run on both netlists | synthesized netlist: all pass; final netlist: every test fails from start state seed3 (one host_ack in the power-on reset), passes from the other three | r08 |
+| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r08 |
+| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 993 to 1001 flops | r08 |
+| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r08 |
+| Power on the workload | | 164.5 mW (SRAM share an estimate) | r08 |
 
 ## What is closed and what is open
 
-The block is not signed off. The first whole sign-off run (r06) passed 22 checks, the
-project's own checks all passed, and the clock targets are met at SS and FF.
+The block is not signed off. The second whole run (r08, `make signoff RECORD=1`)
+passed 22 signoff checks and every own check, and wrote runs/signoff.csv.
 
-Closed since then by configuration, on the same layout: the scan lockup latches are
-listed as allowed latches, and the crossings list the scan outputs and the reset
-pipelines' registers (`signoff run --only crossings,structure` passes).
+Closed by r08: the grid's DRC (M6 and M7 straps between the M5 straps and the M8/M9
+mesh), the shift-mode hold miss at lane_tie[3] (scan_clk balanced across the domains,
+flow/scan_clock_balance.tcl), the SRAM address hold misses at FF (15 ps hold margin),
+the record. The drc and record checks fail in r08 only on their now unmatched pending
+rows, which are removed.
 
 Open, each with its row in signoff/pending:
 
-* Hold misses of up to 11.5 ps and the 74 ps controller clock slew. The ECO stage
-  (flow/eco.tcl, `make eco`) repairs them on the routed database with the final SPEF.
-  Its five attempts stopped, in legalization and then at pins without router access
-  (DRT-1231, r07), which padding the new cells did not cure. No ECO layout has been
-  routed or signed off.
-  One miss is out of its reach: lane_tie[3] to its port register stays 5.7 ps short in
-  shift, because delay there would break the lane's setup at SS.
-* DRC in the power grid: M6 pads 1.6 um tall and V7 cuts without M7 enclosure where the
-  M5 straps join the M8 straps. The grid needs M6 and M7 straps, which takes a new
-  floorplan and layout.
-* gatesim test=scan on the final netlist: the bench expected scan_out low, which holds
-  only before the chains are stitched. The check now asks that scan_out is known, which
-  Verilator, being two-state, cannot fail; the shift is covered by the scan shift script.
-* runs/signoff.csv, which waits for a run with nothing open but the pending items.
-* The own checks' bad inputs on the final layout (make test-own-checks) were not run;
-  those that need no routing run in CI.
+* Hold: 0.98 ps at one endpoint in capture at FF.
+* Clock slew 72.3 ps at TT on the proc controller's own registers: the BUFx12f did not
+  cure it, so their distance from the buffer does.
+* Electrical slew: four placement-buffer inputs 3.5 ps over 320 ps.
+* IR drop 3.41% on VDD near the north edge with the new grid.
+* gatesim on the final netlist from start state seed3: one host_ack pulse at 29.3 ns,
+  during the power-on host reset; not yet traced.
+* The ECO stage (flow/eco.tcl, `make eco`) reroutes everything from the guides after
+  DRT-1231, and on r06 ended with 60 router violations (r07, attempt 6); no ECO layout
+  has been signed off.
+* The own checks' bad inputs on the final layout (make test-own-checks) were not run on
+  r08; the scan case ran on r06's final netlist and failed its bad copies as it must.
 
-Mutant survivors 90 and 109 of the first session were not drawn in r06 (mutants 100%
+Mutant survivors 90 and 109 of the first session were not drawn in r08 (mutants 100%
 and 90%). The SRAM model is typical only, so SRAM timing and power are estimates.
 
 ## Tools
@@ -91,7 +90,7 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make signoff` | the whole build to GDS, then `signoff run signoff/kluang_xce.toml` (every check, three modes, SS, TT and FF) beside the project's own checks; `RECORD=1` writes runs/signoff.csv |
-| `make eco` | the ECO on the routed block (flow/eco.tcl) as the flow variant eco; it does not route yet (r07) |
+| `make eco` | the ECO on the routed block (flow/eco.tcl) as the flow variant eco; it has not routed clean yet (r07) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into build/kluang_xce; a stage reruns when the content of its inputs changes |
 | `make own-checks` | the project's own checks on the final layout (below), each miss listed in signoff/pending |
 | `make test-own-checks` | the own checks on their bad inputs, on the final layout |
