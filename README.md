@@ -72,8 +72,11 @@ Open, each with its row in signoff/pending:
 * The ECO stage (flow/eco.tcl, `make eco`) reroutes everything from the guides after
   DRT-1231, and on r06 ended with 60 router violations (r07, attempt 6); no ECO layout
   has been signed off.
-* The own checks' bad inputs on the final layout (make test-own-checks) were not run on
-  r08; the scan case ran on r06's final netlist and failed its bad copies as it must.
+
+The own checks' bad inputs ran on r08 (`make test-own-checks` on the final layout,
+`make ci-own` on the placed one): each bad input failed its check, and each good one
+passed. signoff/pending was checked against r08 with `signoff run --only
+electrical,clocks,slack,ir`: every miss there is OPEN under its row.
 
 Mutant survivors 90 and 109 of the first session were not drawn in r08 (mutants 100%
 and 90%). The SRAM model is typical only, so SRAM timing and power are estimates.
