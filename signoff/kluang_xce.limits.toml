@@ -88,3 +88,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_edges_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 183.24 x 122.16 um die (3:2, 50% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 22384.0
+max = 22385.0
