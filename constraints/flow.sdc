@@ -53,3 +53,17 @@ set_output_delay {*}$outside -min 0 -add_delay $functional_outputs
 # would meet the 941 ps crossing bound with a 4 ns input delay.
 set_false_path -from [get_clocks scan_clk] -through $functional_inputs -to [get_clocks {fe_clk proc_clk host_clk}]
 set_false_path -from [get_clocks {fe_clk proc_clk host_clk}] -through $functional_outputs -to [get_clocks scan_clk]
+
+# scan_clk: register port in capture
+# In capture scan_en is 0, so scan_clk reaches only the host registers, and the capture
+# budgets of the register and scan ports count from the mean over those alone. That mean
+# lies earlier than the one over every domain above, and in run r08 host_addr[3] missed
+# capture-mode hold at FF by 0.98 ps at sign-off, where the flow saw it met. The capture
+# reference is found here under capture's case analysis, and the ports get its budgets too.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+set capture_outside [at_mean_arrival scan_clk]
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$capture_outside -min 0 -add_delay $host_inputs
+set_output_delay {*}$capture_outside -min 0 -add_delay [concat $host_outputs $scan_outputs]

@@ -138,6 +138,13 @@ foreach {controller pin} $roots {
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
     place_fixed_near $block $buffer $x $y
+
+    # The registers themselves stand beside the buffer. In run r08 the placer spread
+    # the proc controller's ten registers over tens of microns, and their clock slew
+    # at TT was 72.3 ps (limit 60) with the buffer's wire, whatever its drive.
+    foreach iterm $register_pins {
+      place_fixed_near $block [$iterm getInst] $x $y
+    }
   }
   puts [format "clock_roots: %s gates and a buffer for %d registers beside %s at (%.2f, %.2f)" \
     $controller [llength $register_pins] $pin \

@@ -63,6 +63,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+# Every repair_design from here on keeps slew and load 10% inside their limits. In run
+# r08 repair after global route left four buffer inputs on one 90 um net at 323.5 ps in
+# sign-off's extraction (limit 320 ps), where the global-route estimate had them met.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # clock tree
 # The SRAM clock pins come off the clock nets for the tree and go onto their
