@@ -5,11 +5,13 @@
 module host_clock_switch (
   input  wire clk,
   input  wire scan_clk,
+  input  wire rst_n,
   input  wire scan_mode,
   output wire clk_out
 );
 
   wire mode_sync;
+  wire switch_rst_n;
   wire scan_enable;
   wire func_clk;
   wire scan_gated_clk;
@@ -24,9 +26,22 @@ module host_clock_switch (
   );
 
   // functional gate enable and its status
-  always @(posedge clk) begin
-    func_enable <= ~mode_sync;
-    func_closed <= ~func_enable & mode_sync;
+  // The host reset opens the functional gate, so that the host domain is clocked from
+  // power-on whatever state these flops start in. Without it a random start could hold
+  // the gate closed for three host_clk edges, and the reset pipeline then cleared
+  // host_ack too late (gate-level simulation of run r08, start state seed3). The reset
+  // is the synchronizer's output, so it is released on a host clock edge. In scan_mode
+  // the reset port carries test data and must not move the switch.
+  assign switch_rst_n = rst_n | scan_mode;
+
+  always @(posedge clk or negedge switch_rst_n) begin
+    if (!switch_rst_n) begin
+      func_enable <= 1'b1;
+      func_closed <= 1'b0;
+    end else begin
+      func_enable <= ~mode_sync;
+      func_closed <= ~func_enable & mode_sync;
+    end
   end
 
   // scan_mode changes only while scan_clk is held low

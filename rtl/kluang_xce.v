@@ -119,6 +119,7 @@ module kluang_xce #(
   host_clock_switch u_host_clock (
     .clk       (host_clk),
     .scan_clk  (scan_clk),
+    .rst_n     (host_reset_sync_n),
     .scan_mode (scan_mode),
     .clk_out   (host_clock)
   );
