@@ -307,6 +307,13 @@ proc_clk cycles. The reset synchronizer and the reset pipeline need far fewer, a
 the other domains learn of a reset through a handshake that stays up until they
 answer, so any longer pulse behaves the same.
 
+A reset takes effect through its synchronizer's asynchronous assertion and the
+pipeline behind it, so the domain's outputs follow it within three cycles of the
+domain's clock after the reset port falls. In those cycles ``host_ack`` can still
+complete a transfer that was pending, also at power-on, where it may start high.
+The host clock switch opens its functional gate on the host reset, so host_clk
+reaches the host domain from its first edge whatever state the switch starts in.
+
 The port accepts no transfer to logic that is in reset: ``host_ack`` stays low
 until that reset has ended on both sides of every crossing that the request uses,
 and then completes the request.
