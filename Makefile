@@ -46,7 +46,7 @@ define newline
 
 endef
 COMMAND_SETTINGS = $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))), \
-  $(if $(filter-out NUM_CORES WORK_HOME RECORD SIGNOFF_CORES DATABASE SPEF PROPAGATED,$(name)),$(name) = $($(name))$(newline))))
+  $(if $(filter-out NUM_CORES WORK_HOME RECORD SIGNOFF_CORES DATABASE SPEF PROPAGATED VARIANT ECO_SPEF_DIR,$(name)),$(name) = $($(name))$(newline))))
 
 define stamp
 	$(file >$@.new,$(COMMAND_SETTINGS))
@@ -131,8 +131,8 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	$(ORFS) do-finish do-gds
 
 # ECO on the routed block (flow/eco.tcl), then the final reports and GDS of the eco variant.
-# It does not route yet (run r07), so make signoff signs off the base variant; once it
-# does, signoff takes -D variant=eco.
+# ECO_SPEF_DIR may name sign-off's parasitics folder of the base layout (SS.spef, FF.spef);
+# without it the ECO reads the flow's final SPEF.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/eco
 eco: $(ECO_RESULTS)/6_final.odb
 
@@ -143,23 +143,33 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# the layout that is handed over: the flow's (base) or the ECO's (VARIANT=eco)
+VARIANT ?= base
+FINAL_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/$(VARIANT)
+FINAL_STAGE = $(if $(filter eco,$(VARIANT)),eco,final)
+
+# hand-off views of that layout (views.mk, sdc_views.mk)
+include views.mk sdc_views.mk
+
 # sign-off: the whole run on the final layout beside the project's own checks
 # signoff's verdict is its last line. RECORD=1 writes the run's figures to
-# runs/signoff.csv.
+# runs/signoff.csv. The views are built first, as sign-off compares the committed
+# ones with them.
 SIGNOFF_CORES ?= 8
-signoff: final
+signoff: $(FINAL_STAGE)
+	$(MAKE) --no-print-directory views
 	{ $(MAKE) --no-print-directory own-checks > $(WORK_HOME)/own-checks.log 2>&1; echo $$? > $(WORK_HOME)/own-checks.status; } & \
-	signoff run signoff/kluang_xce.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) \
+	signoff run signoff/kluang_xce.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) $(if $(RECORD),--record) \
 	  2>&1 | tee $(WORK_HOME)/signoff.log; signoff=$${PIPESTATUS[0]}; \
 	wait; own=$$(cat $(WORK_HOME)/own-checks.status); \
 	tail -1 $(WORK_HOME)/signoff.log; cat $(WORK_HOME)/own-checks.log; \
 	test $$signoff -eq 0 -a $$own -eq 0
 
 own-checks:
-	scripts/own_checks.sh $(RESULTS) $(WORK_HOME)/own
+	scripts/own_checks.sh $(FINAL_RESULTS) $(WORK_HOME)/own
 
 # layout picture of the final database, coloured by unit
-picture: $(RESULTS)/6_final.odb
+picture: $(FINAL_RESULTS)/6_final.odb
 	DATABASE=$< DEF=$(WORK_HOME)/picture.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(WORK_HOME)/picture.def -rd png_file=$(WORK_HOME)/layout.png
 
@@ -219,12 +229,12 @@ ci-own:
 
 # the own checks' bad inputs on the final layout (clock tree, pulse and scan on the netlist)
 test-own-checks:
-	tests/cases/clock_tree/run.sh $(RESULTS)/6_final.odb
-	tests/cases/pulse/run.sh $(RESULTS)/6_final.v
-	SCAN_BUILD=$(WORK_HOME)/own/scan_cases tests/cases/scan/run.sh $(RESULTS)/6_final.v
-	RESET_BUILD=$(WORK_HOME)/own/reset_cases tests/cases/reset/run.sh $(RESULTS)/6_final.v
-	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/cell_mix.tcl
-	tests/cases/cell_mix/run.sh $(RESULTS)/6_final.odb
+	tests/cases/clock_tree/run.sh $(FINAL_RESULTS)/6_final.odb
+	tests/cases/pulse/run.sh $(FINAL_RESULTS)/6_final.v
+	SCAN_BUILD=$(WORK_HOME)/own/scan_cases tests/cases/scan/run.sh $(FINAL_RESULTS)/6_final.v
+	RESET_BUILD=$(WORK_HOME)/own/reset_cases tests/cases/reset/run.sh $(FINAL_RESULTS)/6_final.v
+	DATABASE=$(FINAL_RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/cell_mix.tcl
+	tests/cases/cell_mix/run.sh $(FINAL_RESULTS)/6_final.odb
 
 # floorplan and scan targets on the placed design
 # The check reads what the flow left and fails on anything missing, so it

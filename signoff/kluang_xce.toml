@@ -96,7 +96,8 @@ reason = "register request held by the host until the answer; proc and the fe st
 [[crossing]]
 scheme = "qualified"
 from = ["u_fe_status.status_data", "u_proc_request.response_data"]
-reason = "status snapshot and register response held by fe and proc until the host has seen the answer synchronizer"
+to = ["u_host.host_rdata"]
+reason = "status snapshot and register response held by fe and proc until the host has seen the answer synchronizer; the host's read data register takes them (a scan chain that ends on one of them reaches scan_out as the entry for scan outputs says)"
 
 [[crossing]]
 scheme = "qualified"
@@ -132,3 +133,21 @@ from = ["u_fe_clock.func_closed", "u_proc_clock.func_closed", "u_host_clock.func
 to = ["u_fe_clock.u_scan_gate.u_icg", "u_proc_clock.u_scan_gate.u_icg", "u_host_clock.u_scan_gate.u_icg"]
 modes = ["shift", "capture"]
 reason = "the status of a closed functional gate enables the scan gate's latch, and the test protocol holds scan_clk low for 60 ns around every change of scan_mode and scan_en, so the latch never sees it move"
+
+# hand-off views: the committed copies in views/ equal the ones make views builds from
+# the final layout
+[[rebuilt]]
+committed = "views/kluang_xce.lef"
+built = "build/$work/views/kluang_xce.lef"
+
+[[rebuilt]]
+committed = "views/kluang_xce_*.lib"
+built = "build/$work/views/kluang_xce_*.lib"
+
+[[rebuilt]]
+committed = "views/kluang_xce_lane_pins.csv"
+built = "build/$work/views/kluang_xce_lane_pins.csv"
+
+[[rebuilt]]
+committed = "views/kluang_xce_*.sdc"
+built = "build/$work/views/kluang_xce_*.sdc"

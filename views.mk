@@ -1,0 +1,100 @@
+# Hand-off views of the final layout, built into $(VIEWS_OUT) by make views
+
+VIEWS_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+views_default_goal := $(.DEFAULT_GOAL)
+VIEWS_OUT ?= $(WORK_HOME)/views
+VIEWS_MODE ?= func
+VIEWS_SCRIPTS = $(VIEWS_ROOT)/scripts/views
+VIEWS_DATABASE = $(FINAL_RESULTS)/6_final.odb
+VIEWS_NETLIST = $(FINAL_RESULTS)/6_final.v
+VIEWS_INPUTS = $(VIEWS_DATABASE) $(VIEWS_NETLIST) $(FINAL_RESULTS)/6_final.gds
+VIEWS_CORNERS = ss tt ff
+VIEWS_COMMITTED = kluang_xce.lef $(VIEWS_CORNERS:%=kluang_xce_%.lib) kluang_xce_lane_pins.csv \
+  $(addsuffix .sdc,$(addprefix kluang_xce_,func shift capture))
+VIEWS_SESSION = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+
+# An openroad session whose log is shown only when it fails: $(call views_run,LOG,SCRIPT)
+views_run = $(VIEWS_SESSION) $(VIEWS_SCRIPTS)/$(2) > $(VIEWS_OUT)/$(1).log 2>&1 || \
+  { tail -20 $(VIEWS_OUT)/$(1).log; echo "views: $(2) failed, log in $(VIEWS_OUT)/$(1).log"; exit 1; }
+
+.PHONY: views views-update test-views views-force
+views-force:
+
+views: views-sdc \
+  $(VIEWS_OUT)/kluang_xce.gds.sha256 \
+  $(VIEWS_OUT)/kluang_xce.lef \
+  $(VIEWS_CORNERS:%=$(VIEWS_OUT)/kluang_xce_%.spef) \
+  $(VIEWS_CORNERS:%=$(VIEWS_OUT)/kluang_xce_%.lib) \
+  $(VIEWS_OUT)/kluang_xce.v \
+  $(VIEWS_OUT)/kluang_xce_scan_chains.rpt \
+  $(VIEWS_OUT)/kluang_xce_lane_pins.csv
+	@echo "views: written to $(VIEWS_OUT)"
+
+# inputs
+# The views read the final layout as it stands and never build a stage. The
+# stamp holds the inputs' hashes and changes only with their content.
+$(VIEWS_OUT)/inputs.sha: views-force
+	@for file in $(VIEWS_INPUTS); do \
+	  if [ ! -f $$file ]; then \
+	    echo "views: $$file is missing. make views reads the final layout and builds no stage, so run make final first."; \
+	    exit 1; \
+	  fi; \
+	done
+	@mkdir -p $(@D)
+	@sha256sum $(VIEWS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# GDS and netlist
+$(VIEWS_OUT)/kluang_xce.gds: $(VIEWS_OUT)/inputs.sha
+	cp $(FINAL_RESULTS)/6_final.gds $@
+
+$(VIEWS_OUT)/kluang_xce.gds.sha256: $(VIEWS_OUT)/kluang_xce.gds
+	cd $(@D) && sha256sum $(<F) > $(@F)
+
+$(VIEWS_OUT)/kluang_xce.v: $(VIEWS_OUT)/inputs.sha
+	cp $(VIEWS_NETLIST) $@
+
+$(VIEWS_OUT)/kluang_xce_scan_chains.rpt: $(VIEWS_OUT)/inputs.sha $(VIEWS_SCRIPTS)/scan_chains.tcl
+	DATABASE=$(VIEWS_DATABASE) REPORT=$@ $(call views_run,scan_chains,scan_chains.tcl)
+	@tail -1 $(VIEWS_OUT)/scan_chains.log
+
+# LEF abstract, checked against the netlist's ports
+$(VIEWS_OUT)/kluang_xce.lef: $(VIEWS_OUT)/inputs.sha $(VIEWS_SCRIPTS)/abstract.tcl \
+  $(VIEWS_SCRIPTS)/check_lef.py $(VIEWS_SCRIPTS)/lef_abstract.py
+	DATABASE=$(VIEWS_DATABASE) LEF=$@.new $(call views_run,abstract,abstract.tcl)
+	python3 $(VIEWS_SCRIPTS)/check_lef.py $@.new $(VIEWS_NETLIST)
+	mv $@.new $@
+
+# parasitics
+# One extraction serves every corner (the platform has one rule set).
+$(VIEWS_OUT)/kluang_xce_tt.spef: $(VIEWS_OUT)/inputs.sha $(VIEWS_SCRIPTS)/extract.tcl
+	DATABASE=$(VIEWS_DATABASE) SPEF=$@.new $(call views_run,extract,extract.tcl)
+	mv $@.new $@
+
+$(VIEWS_OUT)/kluang_xce_ss.spef $(VIEWS_OUT)/kluang_xce_ff.spef: $(VIEWS_OUT)/kluang_xce_tt.spef
+	cp $< $@
+
+# Liberty, one openroad session per corner
+$(VIEWS_OUT)/kluang_xce_%.lib: $(VIEWS_OUT)/kluang_xce_%.spef $(VIEWS_SCRIPTS)/timing_model.tcl \
+  $(wildcard $(VIEWS_ROOT)/constraints/*.sdc)
+	DATABASE=$(VIEWS_DATABASE) SPEF=$< CORNER=$$(echo $* | tr a-z A-Z) MODE=$(VIEWS_MODE) LIBERTY=$@.new \
+	  SCRATCH=$(VIEWS_OUT)/timing_model_$* $(call views_run,timing_model_$*,timing_model.tcl)
+	mv $@.new $@
+
+# lane-bus pin order, checked against the LEF
+$(VIEWS_OUT)/kluang_xce_lane_pins.csv: $(VIEWS_OUT)/inputs.sha $(VIEWS_OUT)/kluang_xce.lef \
+  $(VIEWS_SCRIPTS)/lane_pins.tcl $(VIEWS_SCRIPTS)/check_lane_pins.py
+	DATABASE=$(VIEWS_DATABASE) TABLE=$@.new $(call views_run,lane_pins,lane_pins.tcl)
+	python3 $(VIEWS_SCRIPTS)/check_lane_pins.py $@.new $(VIEWS_OUT)/kluang_xce.lef
+	mv $@.new $@
+
+# The committed copies in views/ are refreshed from a build by this target alone.
+views-update: views
+	cp $(addprefix $(VIEWS_OUT)/,$(VIEWS_COMMITTED)) $(VIEWS_ROOT)/views/
+
+# the checks on their bad inputs
+test-views:
+	$(VIEWS_ROOT)/tests/cases/views/run.sh $(VIEWS_DATABASE)
+
+# Wherever this file is included, the including makefile keeps its own default target.
+.DEFAULT_GOAL := $(views_default_goal)
