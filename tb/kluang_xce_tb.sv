@@ -1173,6 +1173,58 @@ module kluang_xce_tb;
     end
   endtask
 
+  // words taken with every lane valid and stuck at 1, and the edges of the last transfer
+  realtime stuck_word_times [$];
+  bit stuck_watch = 1'b0;
+  realtime request_rise = 0.0;
+  realtime ack_rise = 0.0;
+
+  always @(posedge host_req)
+    request_rise = $realtime;
+
+  always @(posedge host_ack)
+    ack_rise = $realtime;
+
+  always @(posedge fe_clk)
+    if (stuck_watch && lane_valid == 8'hFF && lane_data == '1)
+      stuck_word_times.push_back($realtime);
+
+  // Every stuck word after the first is checked and misses on all 32 bits.
+  function automatic int stuck_errors(input realtime cutoff);
+    int words;
+    words = 0;
+    foreach (stuck_word_times[i])
+      if (stuck_word_times[i] < cutoff)
+        words++;
+    if (words < 2)
+      return 0;
+    return 32 * (words - 1) > 65535 ? 65535 : 32 * (words - 1);
+  endfunction
+
+  // fe takes the snapshot before it answers, and the answer passes a host_clk register
+  // before host_ack, so a read holds no word taken in the transfer's last host_clk cycle.
+  // The lower bound gives the checker 16 fe_clk cycles to count a word.
+  task automatic check_climbing_errors();
+    logic [31:0] value;
+    int low;
+    int high;
+    int lane;
+    int reads;
+    reads = 0;
+    while (stuck_errors($realtime) < 65535 - 32 * 64) begin
+      lane = reads % LANES;
+      read_register(ERRORS_BASE + 16'(lane), value);
+      low = stuck_errors(request_rise - 16 * fe_period_ps / 1000.0);
+      high = stuck_errors(ack_rise - host_period_ps / 1000.0);
+      if (value < low || value > high)
+        fail($sformatf("ERRORS_%0d read %0d while the count climbs, expected %0d to %0d (transfer %0.3f to %0.3f ns)",
+                       lane, value, low, high, request_rise, ack_rise));
+      reads++;
+    end
+    if (reads < 8)
+      fail($sformatf("only %0d ERRORS reads while the count climbed", reads));
+  endtask
+
   // lane checkers
   task automatic test_prbs();
     load_run_files("prbs");
@@ -1189,9 +1241,21 @@ module kluang_xce_tb;
     for (int index = 8; index < case_count; index++)
       run_lane_case(index);
 
-    // every lane stuck at 1 deadline ERRORS saturates
+    // ERRORS reads while every count climbs from 0
+    write_register(PRBS, case_word(0, F_PRBS));
+    settle_configuration();
+    for (int lane = 0; lane < LANES; lane++)
+      expect_register(ERRORS_BASE + 16'(lane), 32'h0, 32'hFFFFFFFF, "before the lanes stick at 1");
+    stuck_word_times.delete();
+    stuck_watch = 1'b1;
+
+    // every lane stuck at 1 until ERRORS saturates
     idle_word = {8'hFF, 216'h0, {256{1'b1}}};
-    repeat (2100) @(negedge fe_clk);
+    fork
+      repeat (2100) @(negedge fe_clk);
+      check_climbing_errors();
+    join
+    stuck_watch = 1'b0;
     if (lane_lock != '0)
       fail($sformatf("lane_lock %02h with every lane stuck at 1", lane_lock));
     idle_word = '0;
@@ -1359,13 +1423,23 @@ module kluang_xce_tb;
     #(60.0);
   endtask
 
-  // capture mode without a trigger freezes fe, proc and host; fe triggers give two pulses each
+  task automatic host_capture_pulse();
+    #(10.0);
+    scan_clk = 1'b1;
+    #(5.0);
+    scan_clk = 1'b0;
+    #(5.0);
+  endtask
+
+  // capture mode without a trigger freezes fe, proc and host; fe triggers give two pulses each,
+  // and a scan_clk pulse clocks the host registers once
   task automatic frozen_capture();
     logic [31:0] errors_before;
     logic [31:0] errors_after;
     logic [31:0] victim_before;
     logic [31:0] status_before;
     bit moved;
+    bit acked;
     read_register(ERRORS_BASE, errors_before);
     read_register(VICTIM, victim_before);
     read_register(STATUS, status_before);
@@ -1401,6 +1475,26 @@ module kluang_xce_tb;
     host_wdata = '0;
     acq_arm = 1'b0;
     last_arm_request = $realtime;
+
+    // host capture pulses on scan_clk clock the host registers
+    #(20.0);
+    host_addr = ID;
+    host_req = 1'b1;
+    acked = 1'b0;
+    for (int pulse = 0; pulse < 2 && !acked; pulse++) begin
+      host_capture_pulse();
+      acked = host_ack;
+      if (acked && host_rdata != ID_VALUE)
+        fail($sformatf("ID read %08h after a host capture pulse", host_rdata));
+    end
+    if (!acked)
+      fail("ID read held over two host capture pulses on scan_clk not acknowledged");
+    host_req = 1'b0;
+    host_capture_pulse();
+    if (host_ack || host_rdata != '0)
+      fail($sformatf("host_ack %0d, host_rdata %08h after the next host capture pulse", host_ack, host_rdata));
+    acks_taken = acks_seen;
+
     idle_word = '0;
     #(60.0);
     scan_mode = 1'b0;
