@@ -145,3 +145,46 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        941 ps read path.
      - Capture-mode timing of the loop through the bypass (run r02 onwards);
        the bin bank unit bench checks the bypass in scan_mode
+   * - DR-17
+     - The host clock switch had no reset. From a random power-on state its enable
+       held the functional gate closed for up to three host_clk edges, so the reset
+       pipeline cleared host_ack too late and the port acknowledged inside the
+       power-on reset (final netlist of r08 from start state seed3; 8 of 200 random
+       starts of the synthesized netlist).
+     - serious
+     - The synchronized host reset sets the switch's enable and clears its gate
+       status, blocked in scan_mode. The specification states that a reset reaches
+       the outputs within three cycles of its domain's clock.
+     - Gate-level simulation from random starts (r09 sign-off); reset X-check and its
+       mutant patch
+   * - DR-18
+     - In capture the register port's budgets count from scan_clk's mean over the
+       host registers alone, which lies earlier than the mean over every domain that
+       the layout flow used, so the flow's repair did not see host_addr[3] miss hold
+       at FF by 0.98 ps (r08).
+     - moderate
+     - The flow SDC also sets the register and scan ports' minimum budgets against
+       the capture reference, found under capture's case analysis.
+     - Capture-mode hold at FF in r09's sign-off
+   * - DR-19
+     - With M5 straps every 5.4 um, the top rows of the channels between SRAM pairs
+       had one strap, and the SRAM clock buffers there dropped 3.41% of VDD (r08).
+     - moderate
+     - M5 straps every 2.7 um (1.64% VDD and 1.69% VSS on r08's placement).
+     - Static IR drop in r09's sign-off
+   * - DR-20
+     - The placer spread each clock controller's own registers over tens of microns,
+       so their clock from the controller's buffer had 72.3 ps of slew at TT
+       (limit 60 ps) whatever the buffer's drive (r08).
+     - minor
+     - The registers are fixed beside the buffer after the first global placement.
+     - Clock slew in r09's sign-off (23.6 ps in r08-eco, where the ECO moved them)
+   * - DR-21
+     - The fe and proc clock controllers keep the same unreset enable as the old host
+       switch, so from a random power-on state their domains can miss up to three
+       clock edges at the start of a reset.
+     - minor
+     - Not changed: fe and proc outputs are judged only after their reset windows of
+       8 cycles, and no gate-level run from random starts has failed on it. The
+       specification states the longer bound for them at power-on.
+     - None yet (listed weakness)

@@ -312,7 +312,9 @@ pipeline behind it, so the domain's outputs follow it within three cycles of the
 domain's clock after the reset port falls. In those cycles ``host_ack`` can still
 complete a transfer that was pending, also at power-on, where it may start high.
 The host clock switch opens its functional gate on the host reset, so host_clk
-reaches the host domain from its first edge whatever state the switch starts in.
+reaches the host domain from its first edge whatever state the switch starts in. The
+fe and proc controllers have no such reset, so at power-on their domains can see up
+to three more edges of their clock before the reset takes effect.
 
 The port accepts no transfer to logic that is in reset: ``host_ack`` stays low
 until that reset has ended on both sides of every crossing that the request uses,
