@@ -2,16 +2,16 @@ name,figure,value
 kluang_xce,bench_edges_per_kcycle,1000
 kluang_xce,bench_traffic_end_ns,11496
 kluang_xce,bench_traffic_start_ns,2069
-kluang_xce,cell_area_um2,7159.8
+kluang_xce,cell_area_um2,7166.32
 kluang_xce,core_area_um2,20806.1
 kluang_xce,die_area_um2,22384.6
 kluang_xce,excepted_endpoints,1932
 kluang_xce,exceptions,24
-kluang_xce,hold_slack_ns,-0.000983
+kluang_xce,hold_slack_ns,0.007573
 kluang_xce,max_delays_ns,18.941
 kluang_xce,period_ns,0.941
-kluang_xce,power_mw,164.537
-kluang_xce,setup_slack_ns,0.038781
-kluang_xce,synth_cells,45772
-kluang_xce,timed_endpoints,51325
-kluang_xce,wire_length_um,300049
+kluang_xce,power_mw,164.596
+kluang_xce,setup_slack_ns,0.020356
+kluang_xce,synth_cells,45668
+kluang_xce,timed_endpoints,51327
+kluang_xce,wire_length_um,302184

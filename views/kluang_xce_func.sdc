@@ -1,5 +1,5 @@
 # kluang_xce func mode, written by scripts/handoff_sdc/write_views.py from constraints/func.sdc
-# on the layout 6_final.odb with sha256 0a3b1c2325b2d5308c47379d715f76e67f2a16394bd8e69e23f3246078fb9204
+# on the layout 6_final.odb with sha256 0043f2e62b5e34571ab5edbc565192b808aabbf284f34303af77d5573e2f3906
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
@@ -57,8 +57,10 @@ set_load 5 [all_outputs]
 # qualified from u_host.request_address, u_host.request_wdata, u_host.request_write: register
 #   request held by the host until the answer; proc and the fe status snapshot take it only after
 #   their request synchronizer
-# qualified from u_fe_status.status_data, u_proc_request.response_data: status snapshot and register
-#   response held by fe and proc until the host has seen the answer synchronizer
+# qualified from u_fe_status.status_data, u_proc_request.response_data to u_host.host_rdata: status
+#   snapshot and register response held by fe and proc until the host has seen the answer
+#   synchronizer; the host's read data register takes them (a scan chain that ends on one of them
+#   reaches scan_out as the entry for scan outputs says)
 # qualified from u_edge_fifo.memory to u_edge_fifo.rd_data: FIFO entries, read only after the
 #   synchronized write pointer shows them written
 # reset from fe_rst_n, proc_rst_n, host_rst_n: domain resets, asserted asynchronously and released
@@ -118,27 +120,27 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # fe_clk: lane bus
 # Budgets on fe_clk count from the register clock pin nearest the mean fe_clk arrival at every
-# corner of this layout (229.1 ps at SS, 173.0 ps at TT and 141.3 ps at FF), within 0.04 ps.
-set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.g_aligner[6].u_aggressor_aligner.phase_f2[0]$_DFF_P_/CLK}] -max 612 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.g_aligner[6].u_aggressor_aligner.phase_f2[0]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.g_aligner[6].u_aggressor_aligner.phase_f2[0]$_DFF_P_/CLK}] -max 612 [get_ports {lane_lock[*]}]
-set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.g_aligner[6].u_aggressor_aligner.phase_f2[0]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
+# corner of this layout (229.1 ps at SS, 172.9 ps at TT and 141.3 ps at FF), within 0.04 ps.
+set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[221]$_DFF_P_/CLK}] -max 612 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[221]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[221]$_DFF_P_/CLK}] -max 612 [get_ports {lane_lock[*]}]
+set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[221]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
 
 # proc_clk: acquisition pins
 # Budgets on proc_clk count from the register clock pin nearest the mean proc_clk arrival at every
-# corner of this layout (243.3 ps at SS, 182.6 ps at TT and 148.8 ps at FF), within 0.13 ps.
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[3].u_bank_b.older_word[36]$_DFF_P_/CLK}] -max 425 [get_ports {acq_arm acq_stop}]
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[3].u_bank_b.older_word[36]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[3].u_bank_b.older_word[36]$_DFF_P_/CLK}] -max 425 [get_ports acq_done]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[3].u_bank_b.older_word[36]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
+# corner of this layout (246.1 ps at SS, 184.7 ps at TT and 150.5 ps at FF), within 0.16 ps.
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.older_word[47]$_DFF_P_/CLK}] -max 425 [get_ports {acq_arm acq_stop}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.older_word[47]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.older_word[47]$_DFF_P_/CLK}] -max 425 [get_ports acq_done]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.older_word[47]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
 
 # host_clk: register port
 # Budgets on host_clk count from the register clock pin nearest the mean host_clk arrival at every
-# corner of this layout (159.9 ps at SS, 119.7 ps at TT and 97.0 ps at FF), within 0.33 ps.
-set_input_delay -clock host_clk -reference_pin [get_pins {u_host.state[5]$_DFF_P_/CLK}] -max 3600 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_input_delay -clock host_clk -reference_pin [get_pins {u_host.state[5]$_DFF_P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_output_delay -clock host_clk -reference_pin [get_pins {u_host.state[5]$_DFF_P_/CLK}] -max 3600 [get_ports {host_rdata[*] host_ack}]
-set_output_delay -clock host_clk -reference_pin [get_pins {u_host.state[5]$_DFF_P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
+# corner of this layout (163.2 ps at SS, 122.1 ps at TT and 99.1 ps at FF), within 0.28 ps.
+set_input_delay -clock host_clk -reference_pin [get_pins {u_proc_request.u_answer_sync.stage1$_DFF_P_/CLK}] -max 3600 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_input_delay -clock host_clk -reference_pin [get_pins {u_proc_request.u_answer_sync.stage1$_DFF_P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_output_delay -clock host_clk -reference_pin [get_pins {u_proc_request.u_answer_sync.stage1$_DFF_P_/CLK}] -max 3600 [get_ports {host_rdata[*] host_ack}]
+set_output_delay -clock host_clk -reference_pin [get_pins {u_proc_request.u_answer_sync.stage1$_DFF_P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
 
 # scan_clk: scan ports
 # scan_clk reaches no register in func, so its budgets count from its edge at the port.

@@ -1,5 +1,5 @@
 # kluang_xce shift mode, written by scripts/handoff_sdc/write_views.py from constraints/shift.sdc
-# on the layout 6_final.odb with sha256 0a3b1c2325b2d5308c47379d715f76e67f2a16394bd8e69e23f3246078fb9204
+# on the layout 6_final.odb with sha256 0043f2e62b5e34571ab5edbc565192b808aabbf284f34303af77d5573e2f3906
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
@@ -57,8 +57,10 @@ set_load 5 [all_outputs]
 # qualified from u_host.request_address, u_host.request_wdata, u_host.request_write: register
 #   request held by the host until the answer; proc and the fe status snapshot take it only after
 #   their request synchronizer
-# qualified from u_fe_status.status_data, u_proc_request.response_data: status snapshot and register
-#   response held by fe and proc until the host has seen the answer synchronizer
+# qualified from u_fe_status.status_data, u_proc_request.response_data to u_host.host_rdata: status
+#   snapshot and register response held by fe and proc until the host has seen the answer
+#   synchronizer; the host's read data register takes them (a scan chain that ends on one of them
+#   reaches scan_out as the entry for scan outputs says)
 # qualified from u_edge_fifo.memory to u_edge_fifo.rd_data: FIFO entries, read only after the
 #   synchronized write pointer shows them written
 # other from fe_rst_n, proc_rst_n, host_rst_n: in scan_mode the reset ports drive their domains
@@ -128,29 +130,29 @@ set_case_analysis 0 [get_pins {u_fe_clock.u_func_gate.u_icg/ENA u_proc_clock.u_f
 
 # scan_clk: lane bus
 # Budgets on scan_clk count from the register clock pin nearest the mean scan_clk arrival at every
-# corner of this layout (334.8 ps at SS, 251.0 ps at TT and 203.9 ps at FF), within 0.41 ps.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_lock[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
+# corner of this layout (336.1 ps at SS, 252.2 ps at TT and 205.0 ps at FF), within 0.79 ps.
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -max 4000 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -max 4000 [get_ports {lane_lock[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -min 0 [get_ports {lane_lock[*]}]
 
 # scan_clk: acquisition pins
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -max 4000 [get_ports {acq_arm acq_stop}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -max 4000 [get_ports acq_done]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -max 4000 [get_ports {acq_arm acq_stop}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -max 4000 [get_ports acq_done]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -min 0 [get_ports acq_done]
 
 # scan_clk: register port
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
 
 # scan_clk: scan ports
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_a.address_bin[2]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # analysis
 # Sign-off times the routed clock tree with on-chip variation, so every clock is propagated.
