@@ -108,5 +108,25 @@ taps, in um2. A dash means the run did not reach that stage.
      - 0 (router); no M6.W.2 or V7.M7.EN.1
      - 51,622 cells, 7,159.8 um2
 
+   * - r08-eco
+     - ECO on r08, eco.tcl of 2b32313
+     - ECO, GDS and the whole sign-off run
+     - 39.0, 475.7, 39.0
+     - 0
+     - +8.6
+     - \-
+     - 0 (router)
+     - +5 hold and 3 slew buffers, 22 registers moved
+
+   * - r09
+     - 0051abb (sign-off on 0956635)
+     - GDS and the whole sign-off run: SIGNOFF PASS
+     - 20.4, 670.6, 20.4
+     - 0
+     - +7.6
+     - 0
+     - 0 (router); drc passes
+     - 51,513 cells, 7,166.3 um2
+
 Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_,
-`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_, `r07 <r07-eco.rst>`_, `r08 <r08-second-signoff.rst>`_.
+`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_, `r07 <r07-eco.rst>`_, `r08 <r08-second-signoff.rst>`_, `r08-eco <r08-eco.rst>`_, `r09 <r09-third-signoff.rst>`_.

@@ -8,7 +8,7 @@ squared per bin in fourteen 128x64 two-port SRAMs on a 1.0625 GHz core clock. Th
 host reads the bins over a 125 MHz register port. The block is signed off flat in
 ASAP7 at 941 ps (SS, 0.63 V, 100 C) in three modes (func, shift, capture).
 
-![layout](runs/r08-layout.png)
+![layout](runs/r09-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the design review in
@@ -17,69 +17,80 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 64c9162. The outline was fixed from that synthesis
+The RTL is frozen at commit 64c9162, changed since only in commit 0051abb (the host
+reset opens the host clock switch), which a failing gate-level test called for. The outline was fixed from that synthesis
 (flow/outline.mk): die 183.24 x 122.16 um, die_area_um2 22,384.6, core 176.76 x
 117.84 um, 50.15% starting utilization with every flop at scan area, fourteen SRAMs in
 one row at y = 86.40 um on the 2.16 um grid.
 
 ## Targets and results
 
-Figures are from run r08 (commit 2d78406, whole layout and `signoff run`) unless the
-row names another run. Proc figures that include SRAM pins or the power of the SRAMs
-rest on the typical-only SRAM model and are estimates.
+Figures are from run r09: the layout built from commit 0051abb and signed off by
+`make signoff RECORD=1` on commit 0956635 ([record](runs/r09-third-signoff.rst)).
+Proc figures that include SRAM pins or the power of the SRAMs rest on the typical-only
+SRAM model and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 51,622 at AGGRESSORS = 7 (45,772 synthesized) | r08 |
-| Setup at SS, func / shift / capture | met | +38.8 / +627.5 / +38.8 ps | r08 |
-| Hold at SS, TT and FF, every mode | met | missed by 0.98 ps at one endpoint (capture, FF, host_addr[3]); shift at SS +20.4 ps, func at FF +6.9 ps | r08 |
-| Insertion delay, fe / proc, SS | at most 350 ps | 258.7 / 302.2 ps (extracted) | r08 |
-| Skew, fe / proc, SS and FF | at most 80 ps | 23.7 / 52.1 ps at SS, 18.7 / 46.7 ps at FF | r08 |
-| Clock slew (signoff clocks) | at most 60 ps | 72.3 ps at TT on 10 proc controller registers (missed) | r08 |
-| Slew, capacitance (signoff electrical) | Liberty and SDC limits | 4 pins at 323.5 ps against 320 (missed) | r08 |
-| SLVT share | at most 25% of cells | 0.23% | r08 |
-| Starting utilization, die | 50%, 3:2, long edge south | 50.15%, 183.24 x 122.16 um | r08 |
-| Static IR drop | at most 3% per rail | 3.41% on VDD (missed; r06: 2.99%) | r08 |
-| Signal routing M1 to M7, power M8 and M9 | | routed, no router violation; DRC clean but for the two pending rows that no longer match | r08 |
-| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r08 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.7% lines, 99.6% branches; mutants 100% and 90% | r08 |
-| Gate-level simulation | every run on both netlists | synthesized netlist: all pass; final netlist: every test fails from start state seed3 (one host_ack in the power-on reset), passes from the other three | r08 |
-| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r08 |
-| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 993 to 1001 flops | r08 |
-| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r08 |
-| Power on the workload | | 164.5 mW (SRAM share an estimate) | r08 |
+| Sign-off | SIGNOFF PASS, func, shift and capture at SS, TT and FF | SIGNOFF PASS, 29 checks, none open | r09 |
+| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 51,513 standard cells at AGGRESSORS = 7 (45,668 synthesized) | r09 |
+| Setup at SS, func / shift / capture | met | +20.4 / +670.6 / +20.4 ps | r09 |
+| Hold at SS, TT and FF, every mode | met | +32.7 / +18.6 / +7.6 ps | r09 |
+| Insertion delay, fe / proc, SS | at most 350 ps | 259.2 / 317.3 ps | r09 |
+| Skew, fe / proc, SS and FF | at most 80 ps | 20.7 / 63.8 ps at SS, 16.9 / 57.6 ps at FF | r09 |
+| Clock slew (signoff clocks) | at most 60 ps | 28.0 ps at TT | r09 |
+| Slew, capacitance (signoff electrical) | Liberty and SDC limits | worst slew 270.3 ps (limit 320), load 13.1 fF (limit 23.0) | r09 |
+| SLVT share | at most 25% of cells | 0.22% | r09 |
+| Starting utilization, die | 50%, 3:2, long edge south | 50.15%, 183.24 x 122.16 um | r09 |
+| Static IR drop | at most 3% per rail | VDD 1.64%, VSS 1.53% | r09 |
+| Signal routing M1 to M7, power M8 and M9 | | no global-route overflow, no router violation, DRC passes | r09 |
+| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r09 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.7% lines, 99.6% branches; mutants 100% and 95% (control) | r09 |
+| Gate-level simulation | every run on both netlists | all pass from three random starts and all ones | r09 |
+| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r09 |
+| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,000 to 1,001 flops | r09 |
+| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r09 |
+| Power on the workload | | 164.6 mW (SRAM share an estimate) | r09 |
+| Hand-off SDCs against sign-off | within 1 ps | every mode and corner within 0.63 ps (`make check-views-sdc`) | r09 |
 
 ## What is closed and what is open
 
-The block is not signed off. The second whole run (r08, `make signoff RECORD=1`)
-passed 22 signoff checks and every own check, and wrote runs/signoff.csv.
+r09 is signed off: `make signoff` gave SIGNOFF PASS with signoff/pending empty, and
+every own check passed. It closed r08's misses at their causes: the capture-mode hold
+at the register port (the flow SDC now carries capture's scan_clk reference), the
+controller registers' clock slew (registers fixed beside their buffer), the four
+signal slews (10% margin in repair_design), the static IR drop (M5 straps every
+2.7 um) and the gate-level failure from a random start (the host reset now opens the
+host clock switch, a change to the frozen RTL that the failing test called for).
 
-Closed by r08: the grid's DRC (M6 and M7 straps between the M5 straps and the M8/M9
-mesh), the shift-mode hold miss at lane_tie[3] (scan_clk balanced across the domains,
-flow/scan_clock_balance.tcl), the SRAM address hold misses at FF (15 ps hold margin),
-the record. The drc and record checks fail in r08 only on their now unmatched pending
-rows, which are removed.
+The ECO stage (`make eco`, flow/eco.tcl) routed clean and was signed off once, on
+r08 ([r08-eco](runs/r08-eco.rst)): it met r08's hold and both slew misses, and left
+only r08's IR drop, which needed the new grid. It did not run on r09, which needed
+no ECO.
 
-Open, each with its row in signoff/pending:
+Open or not done:
 
-* Hold: 0.98 ps at one endpoint in capture at FF.
-* Clock slew 72.3 ps at TT on the proc controller's own registers: the BUFx12f did not
-  cure it, so their distance from the buffer does.
-* Electrical slew: four placement-buffer inputs 3.5 ps over 320 ps.
-* IR drop 3.41% on VDD near the north edge with the new grid.
-* gatesim on the final netlist from start state seed3: one host_ack pulse at 29.3 ns,
-  during the power-on host reset; not yet traced.
-* The ECO stage (flow/eco.tcl, `make eco`) reroutes everything from the guides after
-  DRT-1231, and on r06 ended with 60 router violations (r07, attempt 6); no ECO layout
-  has been signed off.
+* The release run (`signoff run signoff/kluang_xce.toml --release`) ran on r09's
+  build in this checkout, not on a fresh clone rebuilt from scratch; see the run record.
+* The fe and proc clock controllers keep an unreset enable, so at power-on their
+  domains can see up to three more clock edges before a reset acts (design review
+  DR-21); no test has failed on it, and the specification states it.
+* Mutant 109 (a redundant SRAM read in slot 6) survives; it changes nothing at the
+  ports (r09 record).
+* The hand-off Liberty models func mode only, from one extraction that stands for
+  every corner (the platform has one rule set).
 
-The own checks' bad inputs ran on r08 (`make test-own-checks` on the final layout,
-`make ci-own` on the placed one): each bad input failed its check, and each good one
-passed. signoff/pending was checked against r08 with `signoff run --only
-electrical,clocks,slack,ir`: every miss there is OPEN under its row.
+## Hand-off views
 
-Mutant survivors 90 and 109 of the first session were not drawn in r08 (mutants 100%
-and 90%). The SRAM model is typical only, so SRAM timing and power are estimates.
+`make views` builds into build/kluang_xce/views, from the final layout and without
+running a stage: the GDS with its checksum, a LEF abstract, Liberty and SPEF at SS,
+TT and FF, the final netlist with its chain-order report, one standalone SDC per mode
+and the lane-bus pin order. The LEF, Liberty, SDCs and pin order are committed in
+views/ (`make views-update` refreshes them) and sign-off's rebuilt check holds them
+to the build. `make check-views-sdc` times each SDC on the final netlist and
+sign-off's parasitics against sign-off's slack, and `make test-views` and
+`make test-views-sdc` run those checks on their bad inputs. The notes for the
+top level are in [doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
@@ -92,8 +103,9 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole build to GDS, then `signoff run signoff/kluang_xce.toml` (every check, three modes, SS, TT and FF) beside the project's own checks; `RECORD=1` writes runs/signoff.csv |
-| `make eco` | the ECO on the routed block (flow/eco.tcl) as the flow variant eco; it has not routed clean yet (r07) |
+| `make signoff` | the whole build to GDS and the views, then `signoff run signoff/kluang_xce.toml` (every check, three modes, SS, TT and FF) beside the project's own checks; `RECORD=1` writes runs/signoff.csv |
+| `make eco` | the ECO on the routed block (flow/eco.tcl) as the flow variant eco; `make signoff VARIANT=eco` signs it off |
+| `make views`, `make views-update` | the hand-off views of the final layout; the second copies the small ones into views/ |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into build/kluang_xce; a stage reruns when the content of its inputs changes |
 | `make own-checks` | the project's own checks on the final layout (below), each miss listed in signoff/pending |
 | `make test-own-checks` | the own checks on their bad inputs, on the final layout |
