@@ -70,8 +70,10 @@ no ECO.
 
 Open or not done:
 
-* The release run (`signoff run signoff/kluang_xce.toml --release`) ran on r09's
-  build in this checkout, not on a fresh clone rebuilt from scratch; see the run record.
+* The release run (`signoff run signoff/kluang_xce.toml --release`, SIGNOFF PASS on
+  commit 7dd769f, [record](runs/r09-release.rst)) ran on r09's build in this checkout,
+  in which every stage ran from the committed files; a fresh clone was not rebuilt
+  from scratch for it.
 * The fe and proc clock controllers keep an unreset enable, so at power-on their
   domains can see up to three more clock edges before a reset acts (design review
   DR-21); no test has failed on it, and the specification states it.
