@@ -188,3 +188,13 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        8 cycles, and no gate-level run from random starts has failed on it. The
        specification states the longer bound for them at power-on.
      - None yet (listed weakness)
+   * - DR-22
+     - Port registers are not held within 20 um of their pins, which the lane budget's
+       derivation assumes: in r09, 31 of the 480 lane input registers stand farther,
+       up to 86 um (lane_amp[4]), among them the worst setup path (lane_tie[61],
+       52 um).
+     - minor
+     - Not changed in this release: every lane input meets setup at SS, TT and FF
+       with the longer wire (+20.4 ps worst). A placement region for the port
+       registers would restore the rule.
+     - Lane input setup in r09's sign-off (listed weakness)

@@ -9,39 +9,100 @@ read by the host over a 125 MHz register port. It is a hard block of 183.24 x
 122.16 um in ASAP7, signed off flat at 941 ps (SS, 0.63 V, 100 C) in three modes
 (func, shift, capture).
 
-Figures here come from run r08 (commit 2d78406, the whole layout and sign-off run)
-and name the check that made them. r08 is not signed off. The misses that concern
-the top are listed at the end.
+The layout handed over is run r09, built from commit 0051abb and signed off on
+commit 0956635 with SIGNOFF PASS (every check passed, none open). Figures here
+come from r09 and name the check that made them. The points still open that
+concern the top are listed at the end.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/<work>/views``.
+``make views`` builds the views of the final layout into
+``build/kluang_xce/views``. It runs no flow stage and stops if the final layout is
+missing. ``make views-update`` runs it and then copies the small views into
+``views/``, where they are committed. Sign-off's rebuilt check holds every
+committed copy to the build, and on r09 all eight matched.
 
-.. list-table::
+.. list-table:: Views of r09
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
+     - ``kluang_xce.gds`` and its ``kluang_xce.gds.sha256``
      - The final layout
    * - LEF abstract
+     - ``views/kluang_xce.lef``
      - Outline, signal pins on their layers and edges, routing obstructions on M1
        to M7, VDD and VSS pins on M9
    * - Liberty, SS, TT and FF
-     - Written from the routed block with its extracted parasitics, one session per
-       corner
+     - ``views/kluang_xce_ss.lib``, ``views/kluang_xce_tt.lib``,
+       ``views/kluang_xce_ff.lib``
+     - Func-mode timing model of the routed block with its extracted parasitics,
+       one session per corner
    * - SPEF, SS, TT and FF
-     - Extracted parasitics of the routed block
+     - ``kluang_xce_ss.spef``, ``kluang_xce_tt.spef``, ``kluang_xce_ff.spef``
+     - One extraction of the routed block, written once for each corner because
+       the platform has a single rule set
    * - Netlist
-     - The final scan-inserted netlist, with a report of the chain order
+     - ``kluang_xce.v`` and ``kluang_xce_scan_chains.rpt``
+     - The final scan-inserted netlist and its chain order
    * - SDC, func, shift and capture
-     - One standalone file per mode. Every exception carries its reason as a
-       comment, and the mean clock arrivals that the sign-off SDC computes at run
-       time are written out as numbers, so the files read in any timer.
+     - ``views/kluang_xce_func.sdc``, ``views/kluang_xce_shift.sdc``,
+       ``views/kluang_xce_capture.sdc``
+     - One standalone file per mode, every exception with its reason as a comment
+   * - Lane pin order
+     - ``views/kluang_xce_lane_pins.csv``
+     - Every lane-bus pin with its lane, field, bit, layer and position
 
-The LEF, the Liberty files, the SDCs and the lane pin-order table are also
-committed in ``views/``.
+Files named without ``views/`` are in the build folder only.
+
+Sign-off counts every port budget from the mean clock arrival at the block's
+registers, which its SDC computes at run time (see Clocks). The SDC views keep that
+reference as ``-reference_pin`` on one register clock pin, the one nearest the mean
+at every corner, and give the mean arrivals at SS, TT and FF as comments. A single
+number would be right at one corner only, because the mean differs by corner. The
+top's timer must therefore accept ``-reference_pin`` on ``set_input_delay`` and
+``set_output_delay``, as OpenSTA does. Times in the views are in ps and
+capacitances in fF, as in the ASAP7 libraries.
+
+.. list-table:: Reference pins of the SDC views, r09
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - Register clock pin
+     - Off the mean, at most (ps)
+   * - fe_clk
+     - func, capture
+     - ``u_fe_core.u_lane_port.port_data[221]$_DFF_P_/CLK``
+     - 0.04
+   * - proc_clk
+     - func, capture
+     - ``u_proc_core.g_slot[1].u_bank_b.older_word[47]$_DFF_P_/CLK``
+     - 0.16
+   * - host_clk
+     - func
+     - ``u_proc_request.u_answer_sync.stage1$_DFF_P_/CLK``
+     - 0.28
+   * - scan_clk
+     - shift
+     - ``u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK``
+     - 0.79
+   * - scan_clk
+     - capture
+     - ``u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK``
+     - 0.03
+
+In func mode scan_clk reaches no register, so its budgets count from its edge at
+the port. The pins change with every layout, so the views must be taken from the
+same run as the netlist and SPEF they are used with.
+
+``make check-views-sdc`` times each SDC view on the final layout with sign-off's
+libraries and parasitics and compares the slack with sign-off's, allowing 1 ps. On
+r09 the worst setup and hold slack came within 0.63 ps of sign-off's in every mode
+and corner, and every endpoint within 0.95 ps.
 
 Clocks
 ------
@@ -49,7 +110,9 @@ Clocks
 The four clocks are asynchronous to each other. fe_clk and proc_clk each pass
 through a clock controller beside their pin, which ORs a functional and a scan gate,
 and the tree is built from the controller's output. host_clk has the same two-gate
-switch. In shift and capture the host switch passes scan_clk.
+switch. In shift and capture the host switch passes scan_clk. Outside scan_mode the
+host reset opens the switch's functional gate, so host_clk reaches the host domain
+from its first edge after power-on, whatever state the switch starts in.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +154,7 @@ register and SRAM clock pin behind it. It is the latest arrival with the 5% late
 derate, in func mode, on the flow's extracted parasitics. The specification allows
 350 ps of insertion delay and 80 ps of skew in each domain.
 
-.. list-table:: Insertion delay and skew, r08 own clock tree check
+.. list-table:: Insertion delay and skew, r09 own clock tree check
    :header-rows: 1
 
    * - Clock
@@ -103,40 +166,42 @@ derate, in func mode, on the flow's extracted parasitics. The specification allo
    * - fe_clk
      - SS
      - 3,646
-     - 258.7
-     - 234.9
-     - 23.7
+     - 259.2
+     - 238.5
+     - 20.7
    * - fe_clk
      - FF
      - 3,646
-     - 160.4
-     - 141.7
-     - 18.7
+     - 161.0
+     - 144.1
+     - 16.9
    * - proc_clk
      - SS
      - 4,189
-     - 302.2
-     - 250.1
-     - 52.1
+     - 317.3
+     - 253.5
+     - 63.8
    * - proc_clk
      - FF
      - 4,189
-     - 195.8
-     - 149.1
-     - 46.7
+     - 208.9
+     - 151.3
+     - 57.6
 
-The latest proc_clk sink at both corners is an SRAM write clock pin, whose load
-comes from the typical-only SRAM view, so the proc_clk figures are estimates. Each
-controller's own twelve registers (pulse counter and synchronizers), which the
-clock reaches ahead of the gates, are not counted. They see fe_clk at 60.9 ps (SS)
-and 39.1 ps (FF), and proc_clk at 86.4 ps and 55.6 ps.
+The latest proc_clk sink at both corners is an SRAM write clock pin
+(``u_proc_core.g_slot[4].u_bank_b.u_sram.u_macro/wclk``), whose load comes from the
+typical-only SRAM view, so the proc_clk figures are estimates. Each controller's
+own twelve registers (pulse counter and synchronizers), which the clock reaches
+ahead of the gates, are not counted. In r09 they are placed beside their clock
+buffer, and the latest of them sees fe_clk at 47.4 ps (SS) and 25.2 ps (FF), and
+proc_clk at 65.5 ps and 34.3 ps.
 
 Every port budget counts from the clock's mean arrival at the block's registers,
 which sign-off computes as the mean, over the clock's registers, of the midpoint
 between early and late arrival (SRAM pins not counted). The port registers lie
 close to that mean.
 
-.. list-table:: Mean register clock arrival, r08 sign-off
+.. list-table:: Mean register clock arrival, r09 sign-off
    :header-rows: 1
 
    * - Clock
@@ -148,33 +213,33 @@ close to that mean.
    * - fe_clk
      - func, capture
      - 229.1
-     - 173.0
+     - 172.9
      - 141.3
-     - 488 registers, within 9.8 ps
+     - 488 registers, within 6.2 ps
    * - proc_clk
      - func, capture
-     - 243.3
-     - 182.6
-     - 148.8
-     - 3 registers, within 4.8 ps
+     - 246.1
+     - 184.7
+     - 150.5
+     - 3 registers, within 7.3 ps
    * - host_clk
      - func
-     - 159.9
-     - 119.7
-     - 97.0
-     - 78 registers, within 5.1 ps
+     - 163.2
+     - 122.1
+     - 99.1
+     - 78 registers, within 8.2 ps
    * - scan_clk
      - shift
-     - 334.8
-     - 251.0
-     - 203.9
-     - 582 registers, within 20.7 ps
+     - 336.1
+     - 252.2
+     - 205.0
+     - 582 registers, within 23.0 ps
    * - scan_clk
      - capture
-     - 327.0
-     - 242.5
-     - 194.5
-     - 78 registers, within 2.9 ps
+     - 330.2
+     - 245.1
+     - 196.7
+     - 78 registers, within 6.0 ps
 
 The chip's clock tree should treat each clock pin of the block as a sink that
 already carries this insertion delay. A Liberty view of the block times its arcs
@@ -263,7 +328,7 @@ above, and are the same at SS, TT and FF.
 The input delay of 612 ps on the lane bus is the front end's share of the fe_clk
 cycle at SS. It covers the front end's clock-to-output, logic and wire up to the
 block's pin, and counts from the fe_clk edge as it reaches this block's registers,
-229.1 ps after the edge at the fe_clk pin at SS and 141.3 ps at FF (r08). The 612 ps
+229.1 ps after the edge at the fe_clk pin at SS and 141.3 ps at FF (r09). The 612 ps
 are therefore only the front end's if its launching flops are clocked that late.
 The chip's tree must deliver the front end's clock to its flops as late as fe_clk
 reaches this block's port registers, that is, balanced against the block's
@@ -274,13 +339,22 @@ same reference. Each instance is balanced against its own group's front end.
 
 Inside the block the 612 ps leave about 200 ps at SS from pin to port register,
 after 28 ps of uncertainty, 40 ps of SDFH setup, 15 ps of derate on the capture
-clock and 40 ps for a port register clocked early. Port registers stand within
-20 um of their pins. r08 met this with 38.8 ps of setup slack at SS on
-``lane_valid[7]``, the block's worst setup path, and with 82.6 ps on the output
-``lane_lock[4]``. Func-mode hold was met at every corner, worst +6.9 ps at FF.
+clock and 40 ps for a port register clocked early. r09 met this with 20.4 ps of
+setup slack at SS on ``lane_tie[61]``, the block's worst setup path, and with
+109.2 ps on the output ``lane_lock[4]``. Func-mode hold was met at every corner,
+worst +7.6 ps at FF on an SRAM read address pin, which rests on the typical-only
+SRAM view and is an estimate.
+
+The specification places port registers within 20 um of their pins, and the layout
+does not hold to that everywhere. Measured in r09's final DEF along x and y from
+each lane input pin to its port register, 449 of the 480 lane inputs are within
+20 um (median 4.9 um), and 31 are farther, up to 86 um for ``lane_amp[4]``. The
+register of ``lane_tie[61]``, the worst setup path above, stands 52 um from its
+pin. Every one of these paths meets setup at every corner, and the slack above
+includes the longer wire. The front end's share of the cycle is not affected.
 
 The acquisition pins follow the same rule with 425 ps each way against proc_clk
-(243.3 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
+(246.1 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
 reaches the block's registers. ``acq_arm`` and ``acq_stop`` are sampled in every
 proc_clk cycle, and ``acq_done`` is a level.
 
@@ -340,10 +414,11 @@ the register port and test controller to the west.
 Each lane's 61 pins run from west to east as ``lane_data[32i]`` to ``[32i+31]``,
 ``lane_edge[5i]`` to ``[5i+4]``, ``lane_tie[8i]`` to ``[8i+7]``, ``lane_amp[8i]`` to
 ``[8i+7]``, ``lane_phase[6i]`` to ``[6i+5]``, ``lane_valid[i]`` and ``lane_lock[i]``,
-spread evenly over the middle 90% of the lane's eighth, about 0.34 um apart. In r08
-lane 0 starts at x = 1.164 um and lane 7 ends at x = 182.076 um. The lane pin-order
-table in ``views/``, generated from the final database, is authoritative, and the
-front end's lane outputs should follow it.
+spread evenly over the middle 90% of the lane's eighth, about 0.34 um apart. In r09
+lane 0 starts at x = 1.164 um and lane 7 ends at x = 182.076 um, and every pin is
+where it was in r08. The lane pin-order table ``views/kluang_xce_lane_pins.csv``,
+generated from the final database, is authoritative, and the front end's lane
+outputs should follow it.
 
 Supply
 ------
@@ -370,7 +445,7 @@ M2 to M7 and the block's own mesh uses M8 and M9.
    * - M5
      - vertical
      - 0.12
-     - 5.4
+     - 2.7
      - Straps
    * - M6
      - horizontal
@@ -398,12 +473,12 @@ M2 to M7 and the block's own mesh uses M8 and M9.
      - 2.0
      - Picks up the SRAM's M4 supply stripes and joins M6
 
-Power on the workload (``test=workload``) is 164.5 mW per instance at TT (0.7 V),
+Power on the workload (``test=workload``) is 164.6 mW per instance at TT (0.7 V),
 about 235 mA, with fe_clk and proc_clk at 941 ps, host_clk at 8 ns and scan_clk
 stopped. Activity was taken from 2,069 to 11,496 ns of the run on the final
 netlist.
 
-.. list-table:: Power on the workload, r08 sign-off
+.. list-table:: Power on the workload, r09 sign-off
    :header-rows: 1
 
    * - Group
@@ -413,11 +488,11 @@ netlist.
    * - Sequential
      - 14.1
    * - Clock network
-     - 10.3
+     - 10.4
    * - Combinational
      - 9.0
    * - Total
-     - 164.5
+     - 164.6
 
 The SRAM figure is 82.1 mW from the typical-only Liberty view plus 49.0 mW that
 the specification charges to the fourteen SRAMs (3.5 mW each), so the total is an
@@ -425,13 +500,16 @@ estimate. Leakage is 1.9 mW of the total.
 
 Static IR drops of the levels add. The specification gives this block 3% of the
 supply per rail, and the chip's budget must leave room for that on top of its own
-drop to the block's M9 pins. r08 sign-off measured 3.41% (23.9 mV) on VDD, at the
-SRAM row's clock buffer ``clkbuf_sram_15`` near the north edge (102.0, 118.0 um), which
-misses the 3%, and 2.36% (16.5 mV) on VSS. Sign-off fed VDD over its 16 M9 pin shapes
-and VSS over its 17 as ideal supplies along their whole length, because the
-configuration names no feed points. No bump positions were assumed. The top must
-therefore join every M9 strap. A strap fed only at some points adds drop along the
-strap that these figures do not contain.
+drop to the block's M9 pins. r09 sign-off measured 1.64% (11.5 mV) on VDD and
+1.53% (10.7 mV) on VSS, both within the 3% and both worst over the SRAM of slot 0,
+bank B (``u_proc_core.g_slot[0].u_bank_b.u_sram.u_macro``, near x = 21.9 um,
+y = 103 um). The drop rests on the 3.5 mW charged to each SRAM and is an estimate.
+The M5 straps every 2.7 um (``flow/pdn.tcl``) brought it down from r08's 3.41% on
+VDD, which peaked at the SRAM clock buffers in the top rows of the channels between
+SRAM pairs. Sign-off fed VDD over its 16 M9 pin shapes and VSS over its 17 as ideal
+supplies along their whole length, because the configuration names no feed points.
+No bump positions were assumed. The top must therefore join every M9 strap. A strap
+fed only at some points adds drop along the strap that these figures do not contain.
 
 Test protocol
 -------------
@@ -478,10 +556,11 @@ and the next pair needs the trigger to fall and rise again.
 
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 8,006 scan
 flops. Each flop passes its inverted output to the next, so a chain of odd length
-returns its data inverted. The table is from r08's own scan shift check, which
-shifted through all eight chains on the final netlist.
+returns its data inverted. The table is from r09's own scan shift check, which
+shifted through all eight chains on the final netlist, and agrees with the views'
+chain-order report.
 
-.. list-table:: Scan chains, r08
+.. list-table:: Scan chains, r09
    :header-rows: 1
 
    * - Chain
@@ -518,9 +597,10 @@ shifted through all eight chains on the final netlist.
 The lockup latches (DLLx1) stand where a chain passes from one clock tree to the
 next. Each is clocked by the tree that the chain leaves and is open while that clock
 is low, so the first flop of the next tree takes the bit half a scan_clk period
-later. The chain order of r08 is in the flow's scan chain report, and the views'
-chain-order report belongs to the delivered netlist. The controllers' pulse counters
-and synchronizers and the reset synchronizer flops are not on any chain.
+later. The order of every flop on each chain is in the views' chain-order report
+``kluang_xce_scan_chains.rpt``, written from r09's final database, and belongs to
+the delivered netlist. The controllers' pulse counters and synchronizers and the
+reset synchronizer flops are not on any chain.
 
 Resets
 ------
@@ -555,6 +635,14 @@ pulse behaves the same.
        as ABORTED. The port gives no ``host_ack`` in reset. After release the default
        configuration goes to fe and proc, and no arm is accepted until proc holds it.
 
+A reset takes effect through its synchronizer's asynchronous assertion and the
+pipeline behind it, so the domain's outputs follow it within three cycles of the
+domain's clock after the reset port falls. In those cycles ``host_ack`` can still
+complete a transfer that was pending, also at power-on, where it may start high.
+The host reset also opens the functional gate of the host clock switch (see
+Clocks), so host_clk clocks the host domain from its first edge after power-on.
+The fe and proc controllers have no such reset (see Open points).
+
 The register port accepts no transfer to logic that is in reset. ``host_ack`` stays
 low until that reset has ended on both sides of every crossing the request uses.
 
@@ -565,23 +653,29 @@ The only view of ``fakeregfile_128x64`` is the ASAP7 platform's typical one (0.7
 25 C). It serves SS and FF as well, and the constraints derate its delays and its
 setup and hold checks by 10% at both corners. At SS its clock-to-output is 218 ps in
 the view and 240 ps with the derate. Every figure that rests on the SRAM is
-therefore an estimate. That includes timing of the bank paths, the proc_clk
-insertion delay and skew (the latest sinks are SRAM clock pins), the power of the
-SRAMs and the IR drop. The kit's behavioural model of the SRAM has other pins and
-other write behaviour, so the top's simulations must compile the project's model
+therefore an estimate. That includes timing of the bank paths (r09's worst hold,
++7.6 ps at FF, ends on an SRAM read address pin), the proc_clk insertion delay and
+skew (the latest sinks are SRAM clock pins), the power of the SRAMs and the IR drop,
+which is worst over an SRAM. The kit's behavioural model of the SRAM has other pins
+and other write behaviour, so the top's simulations must compile the project's model
 (``rtl/macros/fakeregfile_128x64.v``) instead.
 
-Open at r08
+Open points
 -----------
 
-r08 ended with SIGNOFF FAIL. These misses concern the top.
+r09 closed every miss of r08. These points remain open at r09 and concern the top.
 
-* Hold in capture at FF misses by 0.98 ps at one endpoint, ``host_addr[3]``.
-* Static IR drop on VDD is 3.41% against the specification's 3%.
-* Gate-level simulation of the final netlist from one of its four start states
-  shows one ``host_ack`` pulse at 29.3 ns, during the power-on host reset. It has
-  not been traced, so the top should not rely on ``host_ack`` staying low in that
-  reset yet.
-* Clock slew at TT is 72.3 ps against 60 ps on ten registers of the proc clock
-  controller, and four placement buffer inputs reach 323.5 ps against 320 ps at SS
-  and FF.
+* The fe and proc clock controllers keep an enable without reset. From a random
+  power-on state their domains can see up to three more clock edges before the
+  reset takes effect, beyond the three cycles given under Resets (design review,
+  DR-21). No gate-level run from random starts has failed on it, and the
+  specification states the longer bound. At power-on the top should therefore allow
+  ``lane_lock`` and ``acq_done`` up to six cycles of their clock to follow the
+  reset.
+* The Liberty views model func mode only, and one extraction stands for SS, TT and
+  FF because the platform has a single rule set, so only the cell delays differ
+  between the corners. Shift and capture timing of the block at the top needs the
+  netlist, the SPEF and that mode's SDC view.
+* Mutant 109 of sign-off's mutant check (a redundant SRAM read in slot 6) survives.
+  It changes the SRAM read activity only, with no effect on any register, status
+  word, bin or port, so it does not concern the top's simulations.

@@ -77,6 +77,9 @@ Open or not done:
 * The fe and proc clock controllers keep an unreset enable, so at power-on their
   domains can see up to three more clock edges before a reset acts (design review
   DR-21); no test has failed on it, and the specification states it.
+* 31 of the 480 lane input registers stand more than 20 um from their pins (up to
+  86 um), against the plan's placement rule; every lane input meets setup with the
+  longer wire (design review DR-22).
 * Mutant 109 (a redundant SRAM read in slot 6) survives; it changes nothing at the
   ports (r09 record).
 * The hand-off Liberty models func mode only, from one extraction that stands for
