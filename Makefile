@@ -37,7 +37,9 @@ final: $(RESULTS)/6_final.odb
 # stamp holds the settings (the shared head of config.mk, the stage's own
 # section and any flow setting given on the command line; the sign-off and
 # report targets' own settings are left out) and the hashes of its
-# scripts and of the stage before, and is rewritten only when that differs.
+# scripts and of the stage before, named relative to the checkout, so that a
+# build folder serves a checkout in another folder, and is rewritten only when
+# that differs.
 stage_settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|final)$$/ { section = substr($$0, 3) } \
   section == "" || section == "$(1)"' flow/config.mk
 
@@ -51,7 +53,7 @@ COMMAND_SETTINGS = $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command li
 define stamp
 	$(file >$@.new,$(COMMAND_SETTINGS))
 	@sed -i -e "s/^[[:space:]]*//" -e "/^$$$$/d" $@.new
-	@{ $(call stage_settings,$(1)); sha256sum $(2); } >> $@.new
+	@{ $(call stage_settings,$(1)); sha256sum $(2) | sed -e 's|  $(CURDIR)/|  |'; } >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 $(shell mkdir -p $(STAMPS))
@@ -221,6 +223,7 @@ ci-own:
 	done
 	DATABASE=$(RESULTS)/3_place.odb NETLIST=$(CI_OUT)/3_place.v $(OPENROAD) -exit -no_init scripts/write_netlist.tcl > $(CI_OUT)/netlist.log 2>&1
 	SCAN_BUILD=$(CI_OUT)/scan scripts/scan_shift.sh $(CI_OUT)/3_place.v $(subst /results/,/reports/,$(RESULTS))/scan_chains.rpt
+	tests/cases/release/run.sh $(RESULTS)/1_2_yosys.v $(CI_OUT)/3_place.v
 	SCAN_BUILD=$(CI_OUT)/scan_cases tests/cases/scan/run.sh $(CI_OUT)/3_place.v
 	DATABASE=$(RESULTS)/2_floorplan.odb $(OPENROAD) -exit -no_init scripts/outline.tcl
 	tests/cases/outline/run.sh $(RESULTS)/2_floorplan.odb

@@ -13,7 +13,9 @@ HANDOFF_THREADS ?= 4
 views-sdc:
 	@test -f $(FINAL_RESULTS)/6_final.odb || { echo "views-sdc: no $(FINAL_RESULTS)/6_final.odb"; exit 1; }
 	@test -f $(FINAL_RESULTS)/6_final.spef || { echo "views-sdc: no $(FINAL_RESULTS)/6_final.spef"; exit 1; }
+	@test -f $(FINAL_RESULTS)/6_final.v || { echo "views-sdc: no $(FINAL_RESULTS)/6_final.v"; exit 1; }
 	python3 $(HANDOFF_SCRIPTS)/write_views.py --odb $(FINAL_RESULTS)/6_final.odb --spef $(FINAL_RESULTS)/6_final.spef \
+	  --netlist $(FINAL_RESULTS)/6_final.v \
 	  --out $(VIEWS_OUT) --work $(HANDOFF_WORK)/write --jobs $(HANDOFF_THREADS)
 
 check-views-sdc:

@@ -11,6 +11,9 @@ VIEWS_INPUTS = $(VIEWS_DATABASE) $(VIEWS_NETLIST) $(FINAL_RESULTS)/6_final.gds
 VIEWS_CORNERS = ss tt ff
 VIEWS_COMMITTED = kluang_xce.lef $(VIEWS_CORNERS:%=kluang_xce_%.lib) kluang_xce_lane_pins.csv \
   $(addsuffix .sdc,$(addprefix kluang_xce_,func shift capture))
+# Every file handed over; none may name the checkout or the build folder.
+VIEWS_RELEASED = kluang_xce.gds kluang_xce.lef kluang_xce.v kluang_xce_scan_chains.rpt \
+  $(VIEWS_CORNERS:%=kluang_xce_%.spef) $(VIEWS_COMMITTED)
 VIEWS_SESSION = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 
 # An openroad session whose log is shown only when it fails: $(call views_run,LOG,SCRIPT)
@@ -28,6 +31,8 @@ views: views-sdc \
   $(VIEWS_OUT)/kluang_xce.v \
   $(VIEWS_OUT)/kluang_xce_scan_chains.rpt \
   $(VIEWS_OUT)/kluang_xce_lane_pins.csv
+	python3 $(VIEWS_SCRIPTS)/check_no_paths.py --path $(VIEWS_ROOT) --path $(VIEWS_ROOT)/build --path $(WORK_HOME) \
+	  $(addprefix $(VIEWS_OUT)/,$(VIEWS_RELEASED))
 	@echo "views: written to $(VIEWS_OUT)"
 
 # inputs
@@ -45,8 +50,11 @@ $(VIEWS_OUT)/inputs.sha: views-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # GDS and netlist
-$(VIEWS_OUT)/kluang_xce.gds: $(VIEWS_OUT)/inputs.sha
-	cp $(FINAL_RESULTS)/6_final.gds $@
+# The GDS's library and structure records carry the time they were written: the view
+# has them set to zero, so that a rebuild of the same layout gives the same bytes.
+$(VIEWS_OUT)/kluang_xce.gds: $(VIEWS_OUT)/inputs.sha $(VIEWS_SCRIPTS)/fixed_dates.py
+	python3 $(VIEWS_SCRIPTS)/fixed_dates.py gds $(FINAL_RESULTS)/6_final.gds $@.new
+	mv $@.new $@
 
 $(VIEWS_OUT)/kluang_xce.gds.sha256: $(VIEWS_OUT)/kluang_xce.gds
 	cd $(@D) && sha256sum $(<F) > $(@F)
@@ -66,9 +74,12 @@ $(VIEWS_OUT)/kluang_xce.lef: $(VIEWS_OUT)/inputs.sha $(VIEWS_SCRIPTS)/abstract.t
 	mv $@.new $@
 
 # parasitics
-# One extraction serves every corner (the platform has one rule set).
-$(VIEWS_OUT)/kluang_xce_tt.spef: $(VIEWS_OUT)/inputs.sha $(VIEWS_SCRIPTS)/extract.tcl
-	DATABASE=$(VIEWS_DATABASE) SPEF=$@.new $(call views_run,extract,extract.tcl)
+# One extraction serves every corner (the platform has one rule set). The *DATE
+# line is fixed, as the GDS's dates are.
+$(VIEWS_OUT)/kluang_xce_tt.spef: $(VIEWS_OUT)/inputs.sha $(VIEWS_SCRIPTS)/extract.tcl $(VIEWS_SCRIPTS)/fixed_dates.py
+	DATABASE=$(VIEWS_DATABASE) SPEF=$@.raw $(call views_run,extract,extract.tcl)
+	python3 $(VIEWS_SCRIPTS)/fixed_dates.py spef $@.raw $@.new
+	rm $@.raw
 	mv $@.new $@
 
 $(VIEWS_OUT)/kluang_xce_ss.spef $(VIEWS_OUT)/kluang_xce_ff.spef: $(VIEWS_OUT)/kluang_xce_tt.spef

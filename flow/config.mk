@@ -7,9 +7,13 @@ export DESIGN_NICKNAME = kluang_xce
 export PLATFORM = asap7
 
 # The behavioural SRAM model never enters synthesis: the macro is a black box
-# from its Liberty view.
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/macros/%, \
-  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')))
+# from its Liberty view. The files are named relative to the checkout, in which
+# the Makefile runs the flow: the Verilog reader writes a source file's path into
+# the names of function-call results (one reached r09's final netlist, SPEF and
+# database from rtl/edge_fifo.v) and into the src attributes, so with full paths
+# the netlist depended on where the checkout lay.
+export VERILOG_FILES ?= $(filter-out rtl/macros/%, \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
 export SDC_FILE ?= $(WORK_HOME)/flow.sdc
 
 # libraries and corners

@@ -75,7 +75,7 @@ def audit(mode, lines):
     return not problems
 
 
-def write_mode(mode, sdc_files, crossings, args, odb_hash):
+def write_mode(mode, sdc_files, crossings, args, netlist_hash):
     work = args.work / mode
     work.mkdir(parents=True, exist_ok=True)
     entries = [entry for entry in crossings if mode in entry.get("modes", [mode])]
@@ -113,7 +113,7 @@ def write_mode(mode, sdc_files, crossings, args, odb_hash):
     sources = ", ".join(str(sdc) for sdc in sdc_files)
     header = [
         f"# {TOP} {mode} mode, written by {GENERATOR} from {sources}",
-        f"# on the layout {args.odb.name} with sha256 {odb_hash}",
+        f"# on the layout whose netlist {args.netlist.name} has sha256 {netlist_hash}",
         "# Units: time in ps, capacitance in fF, as in the ASAP7 libraries.",
         "# Sign-off also enables recovery, removal and clock-gating checks in the timer.",
         "",
@@ -125,6 +125,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", type=Path, required=True, help="final layout (6_final.odb)")
     parser.add_argument("--spef", type=Path, required=True, help="its parasitics (6_final.spef)")
+    parser.add_argument("--netlist", type=Path, required=True,
+                        help="its netlist (6_final.v), whose hash the views name: a rebuild of the same "
+                             "layout gives the same netlist, while the database's bytes differ")
     parser.add_argument("--out", type=Path, required=True, help="folder for TOP_MODE.sdc")
     parser.add_argument("--work", type=Path, required=True, help="folder for logs")
     parser.add_argument("--config", type=Path, default=ROOT / "signoff" / f"{TOP}.toml")
@@ -136,7 +139,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
-    for path in (args.odb, args.spef, args.config):
+    for path in (args.odb, args.spef, args.netlist, args.config):
         if not path.is_file():
             fail(f"missing input {path}")
     args.odb = args.odb.resolve()
@@ -152,11 +155,11 @@ def main():
     for mode in chosen:
         if mode not in modes:
             fail(f"no mode {mode} in {args.config}")
-    odb_hash = sha256(args.odb)
+    netlist_hash = sha256(args.netlist)
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
-        for mode, lines, error in pool.map(lambda mode: write_mode(mode, modes[mode], crossings, args, odb_hash), chosen):
+        for mode, lines, error in pool.map(lambda mode: write_mode(mode, modes[mode], crossings, args, netlist_hash), chosen):
             if error:
                 print(f"write_views: {mode}: {error}")
             results[mode] = (lines, error)

@@ -35,6 +35,7 @@ expect() {
 
 write() {
   python3 "$scripts/write_views.py" --odb "$results/6_final.odb" --spef "$results/6_final.spef" \
+    --netlist "$results/6_final.v" \
     --out "$work/views" --work "$work/write" --jobs "$threads" "$@"
 }
 
