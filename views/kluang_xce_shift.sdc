@@ -1,5 +1,5 @@
 # kluang_xce shift mode, written by scripts/handoff_sdc/write_views.py from constraints/shift.sdc
-# on the layout 6_final.odb with sha256 0043f2e62b5e34571ab5edbc565192b808aabbf284f34303af77d5573e2f3906
+# on the layout whose netlist 6_final.v has sha256 b2ad173e592c765ba2b99d1f03be61edf52399e61ecc0005f91a52c4e3208c27
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
