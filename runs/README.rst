@@ -128,5 +128,15 @@ taps, in um2. A dash means the run did not reach that stage.
      - 0 (router); drc passes
      - 51,513 cells, 7,166.3 um2
 
+   * - r10
+     - f3179ca (release 1.0.1 at 368b65d), clean checkouts
+     - GDS and the whole sign-off run with --release: SIGNOFF PASS
+     - 20.4, 670.6, 20.4
+     - 0
+     - +7.6
+     - 0
+     - 0 (router); drc passes
+     - 51,513 cells, 7,166.3 um2, equal to r09
+
 Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_,
-`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_, `r07 <r07-eco.rst>`_, `r08 <r08-second-signoff.rst>`_, `r08-eco <r08-eco.rst>`_, `r09 <r09-third-signoff.rst>`_.
+`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_, `r07 <r07-eco.rst>`_, `r08 <r08-second-signoff.rst>`_, `r08-eco <r08-eco.rst>`_, `r09 <r09-third-signoff.rst>`_, `r10 <r10-release-1.0.1.rst>`_.

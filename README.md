@@ -8,7 +8,7 @@ squared per bin in fourteen 128x64 two-port SRAMs on a 1.0625 GHz core clock. Th
 host reads the bins over a 125 MHz register port. The block is signed off flat in
 ASAP7 at 941 ps (SS, 0.63 V, 100 C) in three modes (func, shift, capture).
 
-![layout](runs/r09-layout.png)
+![layout](runs/r10-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the design review in
@@ -25,58 +25,63 @@ one row at y = 86.40 um on the 2.16 um grid.
 
 ## Targets and results
 
-Figures are from run r09: the layout built from commit 0051abb and signed off by
-`make signoff RECORD=1` on commit 0956635 ([record](runs/r09-third-signoff.rst)).
-Proc figures that include SRAM pins or the power of the SRAMs rest on the typical-only
-SRAM model and are estimates.
+Figures are from run r10, release 1.0.1: a clean checkout of commit 368b65d built
+from an empty build folder by `make signoff`, then `signoff run
+signoff/kluang_xce.toml --release` ([record](runs/r10-release-1.0.1.rst)). Its
+layout is r09's, rebuilt: every figure below equals r09's. Proc figures that include
+SRAM pins or the power of the SRAMs rest on the typical-only SRAM model and are
+estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, func, shift and capture at SS, TT and FF | SIGNOFF PASS, 29 checks, none open | r09 |
-| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 51,513 standard cells at AGGRESSORS = 7 (45,668 synthesized) | r09 |
-| Setup at SS, func / shift / capture | met | +20.4 / +670.6 / +20.4 ps | r09 |
-| Hold at SS, TT and FF, every mode | met | +32.7 / +18.6 / +7.6 ps | r09 |
-| Insertion delay, fe / proc, SS | at most 350 ps | 259.2 / 317.3 ps | r09 |
-| Skew, fe / proc, SS and FF | at most 80 ps | 20.7 / 63.8 ps at SS, 16.9 / 57.6 ps at FF | r09 |
-| Clock slew (signoff clocks) | at most 60 ps | 28.0 ps at TT | r09 |
-| Slew, capacitance (signoff electrical) | Liberty and SDC limits | worst slew 270.3 ps (limit 320), load 13.1 fF (limit 23.0) | r09 |
-| SLVT share | at most 25% of cells | 0.22% | r09 |
-| Starting utilization, die | 50%, 3:2, long edge south | 50.15%, 183.24 x 122.16 um | r09 |
-| Static IR drop | at most 3% per rail | VDD 1.64%, VSS 1.53% | r09 |
-| Signal routing M1 to M7, power M8 and M9 | | no global-route overflow, no router violation, DRC passes | r09 |
-| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r09 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.7% lines, 99.6% branches; mutants 100% and 95% (control) | r09 |
-| Gate-level simulation | every run on both netlists | all pass from three random starts and all ones | r09 |
-| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r09 |
-| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,000 to 1,001 flops | r09 |
-| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r09 |
-| Power on the workload | | 164.6 mW (SRAM share an estimate) | r09 |
-| Hand-off SDCs against sign-off | within 1 ps | every mode and corner within 0.63 ps (`make check-views-sdc`) | r09 |
+| Sign-off | SIGNOFF PASS, func, shift and capture at SS, TT and FF | SIGNOFF PASS, 30 checks with --release, none open | r10 |
+| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 51,513 standard cells at AGGRESSORS = 7 (45,668 synthesized) | r10 |
+| Setup at SS, func / shift / capture | met | +20.4 / +670.6 / +20.4 ps | r10 |
+| Hold at SS, TT and FF, every mode | met | +32.7 / +18.6 / +7.6 ps | r10 |
+| Insertion delay, fe / proc, SS | at most 350 ps | 259.2 / 317.3 ps | r10 |
+| Skew, fe / proc, SS and FF | at most 80 ps | 20.7 / 63.8 ps at SS, 16.9 / 57.6 ps at FF | r10 |
+| Clock slew (signoff clocks) | at most 60 ps | 28.0 ps at TT | r10 |
+| Slew, capacitance (signoff electrical) | Liberty and SDC limits | worst slew 270.3 ps (limit 320), load 13.1 fF (limit 23.0) | r10 |
+| SLVT share | at most 25% of cells | 0.22% | r10 |
+| Starting utilization, die | 50%, 3:2, long edge south | 50.15%, 183.24 x 122.16 um | r10 |
+| Static IR drop | at most 3% per rail | VDD 1.64%, VSS 1.53% | r10 |
+| Signal routing M1 to M7, power M8 and M9 | | no global-route overflow, no router violation, DRC passes | r10 |
+| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r10 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.7% lines, 99.6% branches; mutants 100% and 95% (control) | r10 |
+| Gate-level simulation | every run on both netlists | all pass from three random starts and all ones | r10 |
+| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r10 |
+| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,000 to 1,001 flops | r10 |
+| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r10 |
+| Power on the workload | | 164.6 mW (SRAM share an estimate) | r10 |
+| Hand-off SDCs against sign-off | within 1 ps | every mode and corner within 0.63 ps (`make check-views-sdc`) | r10 |
+
+## Releases
+
+The repository holds branch main only, so the releases are listed here.
+
+| Release | Layout from | Views and notes | Run records | Verdict | Left open |
+|---|---|---|---|---|---|
+| 1.0 | 0051abb (run r09) | 43d1cd8 | [r09](runs/r09-third-signoff.rst), [r09 release](runs/r09-release.rst) | SIGNOFF PASS with --release (30 checks), on r09's own build folder | A clean rebuild of 43d1cd8 failed the rebuilt check on the three SDC views: their provenance line hashed the database, the netlist named a net after the checkout's path, and GDS and SPEF carried write dates. Fixed in 1.0.1. |
+| 1.0.1 | f3179ca (run r10; inputs equal to 368b65d's) | 368b65d | [r10](runs/r10-release-1.0.1.rst) | SIGNOFF PASS from a clean checkout of 368b65d with an empty build folder: `make signoff` (30 checks, every own check passing) and `--release` (30 checks) | DR-21 (the fe and proc clock controllers' reset), DR-22 (lane register distance), the items below |
 
 ## What is closed and what is open
 
-r09 is signed off: `make signoff` gave SIGNOFF PASS with signoff/pending empty, and
-every own check passed. It closed r08's misses at their causes: the capture-mode hold
-at the register port (the flow SDC now carries capture's scan_clk reference), the
-controller registers' clock slew (registers fixed beside their buffer), the four
-signal slews (10% margin in repair_design), the static IR drop (M5 straps every
-2.7 um) and the gate-level failure from a random start (the host reset now opens the
-host clock switch, a change to the frozen RTL that the failing test called for).
+Release 1.0.1 is signed off from a clean checkout: `make signoff` gave SIGNOFF PASS
+with signoff/pending empty and every own check passing, and the `--release` run
+passed too. Two clean builds in two folders gave the same GDS, netlist and SPEF,
+byte for byte. r09 closed r08's misses at their causes: the capture-mode hold at the
+register port, the controller registers' clock slew, the signal slews, the static
+IR drop and the gate-level failure from a random start (the host reset now opens the
+host clock switch).
 
 The ECO stage (`make eco`, flow/eco.tcl) routed clean and was signed off once, on
-r08 ([r08-eco](runs/r08-eco.rst)): it met r08's hold and both slew misses, and left
-only r08's IR drop, which needed the new grid. It did not run on r09, which needed
-no ECO.
+r08 ([r08-eco](runs/r08-eco.rst)).
 
 Open or not done:
 
-* The release run (`signoff run signoff/kluang_xce.toml --release`, SIGNOFF PASS on
-  commit 7dd769f, [record](runs/r09-release.rst)) ran on r09's build in this checkout,
-  in which every stage ran from the committed files; a fresh clone was not rebuilt
-  from scratch for it.
 * The fe and proc clock controllers keep an unreset enable, so at power-on their
   domains can see up to three more clock edges before a reset acts (design review
-  DR-21); no test has failed on it, and the specification states it.
+  DR-21). The functional ECO of release 1.1 is to fix it on this layout.
 * 31 of the 480 lane input registers stand more than 20 um from their pins (up to
   86 um), against the plan's placement rule; every lane input meets setup with the
   longer wire (design review DR-22).
