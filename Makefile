@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts grt route final eco signoff own-checks picture outline ci-own test-own-checks ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco eco-edits eco-source signoff own-checks picture outline ci-own test-own-checks ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
@@ -132,23 +132,70 @@ $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	$(ORFS) do-finish do-gds
 
-# ECO on the routed block (flow/eco.tcl), then the final reports and GDS of the eco variant.
-# ECO_SPEF_DIR may name sign-off's parasitics folder of the base layout (SS.spef, FF.spef);
-# without it the ECO reads the flow's final SPEF.
+# functional ECO
+# The patches in eco/ change a copy of the sources, never rtl/ or tb/, so that the
+# targets above still rebuild the start layout. The copy is synthesized as the flow
+# synthesizes rtl/, and scripts/eco/cone_diff.py finds the registers whose logic
+# changed and the gates that they need.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/eco
+ECO_SOURCE = $(WORK_HOME)/eco_source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_LIBERTY = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  $(foreach vt,L SL R,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+$(STAMPS)/eco_source.sha: FORCE
+	$(call stamp,synthesis,$(ECO_PATCHES) $(sort $(shell find rtl tb model -type f)) design.json scripts/eco/design_json.py)
+
+$(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 scripts/eco/design_json.py design.json $(patsubst $(CURDIR)/%,%,$(ECO_SOURCE)) $(WORK_HOME)/eco_design.json
+
+$(STAMPS)/eco_netlist.sha: $(ECO_SOURCE)/design.json FORCE
+	$(call stamp,synthesis,$(STAMPS)/eco_source.sha flow/synth.tcl flow/dont_use)
+
+# Synthesis runs in the copy, so that the netlist names the same relative paths.
+$(ECO_RESULTS)/1_2_yosys.v: $(STAMPS)/eco_netlist.sha | $(WORK_HOME)/flow.sdc
+	cd $(ECO_SOURCE) && $(ORFS) FLOW_VARIANT=eco do-yosys-canonicalize do-yosys
+
+$(ECO_RESULTS)/eco_edits.tcl: $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v scripts/eco/cone_diff.py
+	python3 scripts/eco/cone_diff.py --old $(RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --edits $@.new --report $(ECO_RESULTS)/eco_edits.txt
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The ECO on the routed start layout (flow/eco.tcl with flow/eco_edits.tcl), then the
+# final reports and GDS of the eco variant. Its repairs read sign-off's parasitics of
+# the start layout (ECO_SPEF_DIR: SS.spef and FF.spef), which a sign-off run of the
+# parasitics check alone writes.
 eco: $(ECO_RESULTS)/6_final.odb
+eco-edits: $(ECO_RESULTS)/eco_edits.tcl
+eco-source: $(ECO_SOURCE)/design.json
 
-$(STAMPS)/eco.sha: $(RESULTS)/6_final.odb FORCE
-	$(call stamp,final,$(STAMPS)/final.sha flow/eco.tcl)
+START_SIGNOFF = build/signoff/kluang_xce-start
+ECO_SPEF_DIR ?= $(CURDIR)/$(START_SIGNOFF)/parasitics
+$(START_SIGNOFF)/parasitics/SS.spef: $(RESULTS)/6_final.odb
+	signoff run signoff/kluang_xce.toml --only parasitics -j $(SIGNOFF_CORES) --out $(START_SIGNOFF)
 
-$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+$(STAMPS)/eco.sha: $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_edits.tcl FORCE
+	$(call stamp,final,$(STAMPS)/final.sha flow/eco.tcl flow/eco_edits.tcl $(ECO_RESULTS)/eco_edits.tcl)
+
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha $(START_SIGNOFF)/parasitics/SS.spef
+	ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# the layout that is handed over: the flow's (base) or the ECO's (VARIANT=eco)
+# the layout that is handed over: the flow's own (VARIANT=base, signoff/kluang_xce.toml),
+# or the functional ECO on it (VARIANT=eco, signoff/kluang_xce_eco.toml)
 VARIANT ?= base
 FINAL_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/$(VARIANT)
 FINAL_STAGE = $(if $(filter eco,$(VARIANT)),eco,final)
+SIGNOFF_NAME = $(if $(filter eco,$(VARIANT)),kluang_xce_eco,kluang_xce)
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
+OWN_RTL = $(if $(filter eco,$(VARIANT)),$(ECO_SOURCE)/rtl,$(CURDIR)/rtl)
 
 # hand-off views of that layout (views.mk, sdc_views.mk)
 include views.mk sdc_views.mk
@@ -161,14 +208,14 @@ SIGNOFF_CORES ?= 8
 signoff: $(FINAL_STAGE)
 	$(MAKE) --no-print-directory views
 	{ $(MAKE) --no-print-directory own-checks > $(WORK_HOME)/own-checks.log 2>&1; echo $$? > $(WORK_HOME)/own-checks.status; } & \
-	signoff run signoff/kluang_xce.toml -j $(SIGNOFF_CORES) -D variant=$(VARIANT) $(if $(RECORD),--record) \
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) \
 	  2>&1 | tee $(WORK_HOME)/signoff.log; signoff=$${PIPESTATUS[0]}; \
 	wait; own=$$(cat $(WORK_HOME)/own-checks.status); \
 	tail -1 $(WORK_HOME)/signoff.log; cat $(WORK_HOME)/own-checks.log; \
 	test $$signoff -eq 0 -a $$own -eq 0
 
-own-checks:
-	scripts/own_checks.sh $(FINAL_RESULTS) $(WORK_HOME)/own
+own-checks: $(if $(filter eco,$(VARIANT)),$(ECO_SOURCE)/design.json)
+	OWN_RTL=$(OWN_RTL) scripts/own_checks.sh $(FINAL_RESULTS) $(WORK_HOME)/own
 
 # layout picture of the final database, coloured by unit
 picture: $(FINAL_RESULTS)/6_final.odb
@@ -207,15 +254,23 @@ ci:
 	signoff run signoff/kluang_xce.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
 	$(MAKE) --no-print-directory check-placed test-check-placed check-floorplan test-floorplan-check
 	$(MAKE) --no-print-directory ci-own
-	@echo "17 passed, 0 failed"
+	@echo "ci: every step passed"
 
 # the project's own checks that run before routing, each also on its bad inputs: reset
-# X-check and pulse check on the RTL, scan shift on the placed netlist, outline and cell mix
-ci-own:
+# X-check and pulse check on the RTL, scan shift on the placed netlist, outline and cell
+# mix, the ECO's netlist comparison against the committed edits, and the power-on reset
+# check on the ECO's synthesized netlist beside the released one
+ci-own: $(ECO_SOURCE)/design.json
 	@mkdir -p $(CI_OUT)
 	RESET_BUILD=$(CI_OUT)/reset scripts/reset_xcheck.sh
+	RESET_BUILD=$(CI_OUT)/reset_eco scripts/reset_xcheck.sh $(ECO_SOURCE)/rtl
 	RESET_BUILD=$(CI_OUT)/reset_cases tests/cases/reset/run.sh
 	PULSE_BUILD=$(CI_OUT)/pulse scripts/pulse_check.sh --rtl
+	PULSE_BUILD=$(CI_OUT)/pulse_eco scripts/pulse_check.sh --rtl --controller $(ECO_SOURCE)/rtl/clock_controller.v
+	tests/cases/eco/run.sh
+	$(MAKE) --no-print-directory eco-edits
+	diff eco/dr21_controller_reset.edits.txt $(ECO_RESULTS)/eco_edits.txt
+	RESET_START_BUILD=$(CI_OUT)/reset_start tests/cases/reset_start/run.sh $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v
 	for bad in tests/cases/clock_controller_*.v; do \
 	  if PULSE_BUILD=$(CI_OUT)/pulse_bad scripts/pulse_check.sh --rtl --controller $$bad > $(CI_OUT)/pulse_bad.log 2>&1; then \
 	    echo "$$bad: pulse check passed a broken controller"; exit 1; \

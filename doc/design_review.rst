@@ -184,10 +184,14 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        switch, so from a random power-on state their domains can miss up to three
        clock edges at the start of a reset.
      - minor
-     - Not changed: fe and proc outputs are judged only after their reset windows of
-       8 cycles, and no gate-level run from random starts has failed on it. The
-       specification states the longer bound for them at power-on.
-     - None yet (listed weakness)
+     - Written as a functional ECO on the 1.0.1 layout
+       (eco/dr21_controller_reset.patch): each controller's own reset, or'ed with
+       scan_mode, sets func_enable and clears func_closed and second_pulse at once.
+       The ECO's edits are found and applied, but its routing is not yet clean, so
+       1.0.1 keeps the weakness.
+     - scripts/reset_start.sh from 100 random starts: fails on the 1.0.1 final
+       netlist in 25 starts (run r10), passes on the patched synthesized netlist
+       (run r11 record); the ECO layout's checks are not run
    * - DR-22
      - Port registers are not held within 20 um of their pins, which the lane budget's
        derivation assumes: in r09, 31 of the 480 lane input registers stand farther,
@@ -198,3 +202,13 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        with the longer wire (+20.4 ps worst). A placement region for the port
        registers would restore the rule.
      - Lane input setup in r09's sign-off (listed weakness)
+   * - DR-23
+     - The plan said a domain's outputs follow its reset within three cycles, but
+       ``lane_lock``'s reset passes the two pipeline stages, the lane checker's local
+       copy, the lock register and the output register: five fe_clk edges in every
+       reset. The top bench's fe reset monitor waits eight cycles and did not see it.
+     - minor
+     - The plan gives five cycles for every domain and names the path. The RTL is
+       unchanged.
+     - scripts/reset_start.sh, which first ran against three cycles and found it
+       (run r10 record)

@@ -636,12 +636,13 @@ pulse behaves the same.
        configuration goes to fe and proc, and no arm is accepted until proc holds it.
 
 A reset takes effect through its synchronizer's asynchronous assertion and the
-pipeline behind it, so the domain's outputs follow it within three cycles of the
-domain's clock after the reset port falls. In those cycles ``host_ack`` can still
+pipeline behind it, so the domain's outputs follow it within five cycles of the
+domain's clock port after the reset port falls (``lane_lock`` takes five,
+``acq_done`` and the host outputs three). In those cycles ``host_ack`` can still
 complete a transfer that was pending, also at power-on, where it may start high.
-The host reset also opens the functional gate of the host clock switch (see
-Clocks), so host_clk clocks the host domain from its first edge after power-on.
-The fe and proc controllers have no such reset (see Open points).
+The host reset also opens the functional gate of the host clock switch (see Clocks),
+so host_clk clocks the host domain from its first edge after power-on. The fe and
+proc controllers have no such reset yet (see Open points).
 
 The register port accepts no transfer to logic that is in reset. ``host_ack`` stays
 low until that reset has ended on both sides of every crossing the request uses.
@@ -665,13 +666,13 @@ Open points
 
 r09 closed every miss of r08. These points remain open at r09 and concern the top.
 
-* The fe and proc clock controllers keep an enable without reset. From a random
-  power-on state their domains can see up to three more clock edges before the
-  reset takes effect, beyond the three cycles given under Resets (design review,
-  DR-21). No gate-level run from random starts has failed on it, and the
-  specification states the longer bound. At power-on the top should therefore allow
-  ``lane_lock`` and ``acq_done`` up to six cycles of their clock to follow the
-  reset.
+* The fe and proc clock controllers keep an enable without reset (design review
+  DR-21). From a random power-on state their domains can see up to three more clock
+  edges before the reset takes effect. In 100 random starts of the 1.0.1 final
+  netlist (``scripts/reset_start.sh``), ``lane_lock`` held its reset value only from
+  the eighth fe_clk edge and ``acq_done`` from the sixth proc_clk edge. At power-on
+  the top should therefore allow them eight cycles of their clock. The fix exists
+  as a functional ECO (eco/), whose layout is not yet routed clean.
 * The Liberty views model func mode only, and one extraction stands for SS, TT and
   FF because the platform has a single rule set, so only the cell delays differ
   between the corners. Shift and capture timing of the block at the top needs the

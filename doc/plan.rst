@@ -308,13 +308,18 @@ the other domains learn of a reset through a handshake that stays up until they
 answer, so any longer pulse behaves the same.
 
 A reset takes effect through its synchronizer's asynchronous assertion and the
-pipeline behind it, so the domain's outputs follow it within three cycles of the
-domain's clock after the reset port falls. In those cycles ``host_ack`` can still
-complete a transfer that was pending, also at power-on, where it may start high.
-The host clock switch opens its functional gate on the host reset, so host_clk
-reaches the host domain from its first edge whatever state the switch starts in. The
-fe and proc controllers have no such reset, so at power-on their domains can see up
-to three more edges of their clock before the reset takes effect.
+pipeline behind it, so the domain's outputs follow it within five cycles of the
+domain's clock after the reset port falls. The longest path is ``lane_lock``'s: the
+two pipeline stages, the lane checker's local reset copy, the lock register and the
+output register. ``acq_done`` and the host outputs follow within three. In those
+cycles ``host_ack`` can still complete a transfer that was pending, also at power-on,
+where it may start high. Each clock controller opens its functional gate on its own
+domain's reset, so the domain is clocked from the first edge of its clock port
+whatever state the controller starts in, and the bound of five cycles holds at
+power-on too. The host clock switch
+takes the synchronized host reset, and the fe and proc controllers take the output of
+their own reset synchronizer on the free-running clock. In scan_mode the reset ports
+carry test data, so there they don't move the gates.
 
 The port accepts no transfer to logic that is in reset: ``host_ack`` stays low
 until that reset has ended on both sides of every crossing that the request uses,

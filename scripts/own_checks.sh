@@ -28,6 +28,9 @@ run_check() {
   printf '%-16s %-5s exit %3d  %s\n' "$key" "$verdict" "$status" "$log" | tee -a "$summary"
 }
 
+# The RTL checks read OWN_RTL (the ECO's patched copy of rtl/ for its layout).
+rtl=${OWN_RTL:-$root/rtl}
+
 # The floorplan and the stitch report stay in the base variant's folders.
 base=$(dirname "$results")/base
 reports=${base/\/results\//\/reports\/}
@@ -46,11 +49,12 @@ run_check cell_mix 10 env DATABASE="$database" openroad -exit -no_init -threads 
 run_check outline 10 env DATABASE="$base/2_floorplan.odb" openroad -exit -no_init -threads 2 scripts/outline.tcl
 
 # simulations
-run_check pulse_rtl 30 env PULSE_BUILD="$out/pulse_rtl" scripts/pulse_check.sh --rtl
+run_check pulse_rtl 30 env PULSE_BUILD="$out/pulse_rtl" scripts/pulse_check.sh --rtl --controller "$rtl/clock_controller.v"
 run_check pulse_netlist 60 env PULSE_BUILD="$out/pulse_netlist" scripts/pulse_check.sh --netlist "$netlist"
 run_check scan_shift 60 env SCAN_BUILD="$out/scan" scripts/scan_shift.sh "$netlist" "$reports/scan_chains.rpt"
-run_check reset_xcheck 20 env RESET_BUILD="$out/reset" scripts/reset_xcheck.sh
+run_check reset_xcheck 20 env RESET_BUILD="$out/reset" scripts/reset_xcheck.sh "$rtl"
 run_check reset_xcheck_netlist 30 env RESET_BUILD="$out/reset_netlist" scripts/reset_xcheck.sh --netlist "$netlist"
+run_check reset_start 30 env RESET_START_BUILD="$out/reset_start" scripts/reset_start.sh "$netlist"
 
 # every miss listed, and no row left for a check that passed
 status=0

@@ -67,21 +67,43 @@ The repository holds branch main only, so the releases are listed here.
 ## What is closed and what is open
 
 Release 1.0.1 is signed off from a clean checkout: `make signoff` gave SIGNOFF PASS
-with signoff/pending empty and every own check passing, and the `--release` run
-passed too. Two clean builds in two folders gave the same GDS, netlist and SPEF,
+with signoff/pending empty and every own check of that run passing, and the
+`--release` run passed too. The power-on reset check added since
+(scripts/reset_start.sh) fails on it; that miss is the one row in signoff/pending
+(DR-21, below), and signoff's own verdict on this checkout is still SIGNOFF PASS. Two clean builds in two folders gave the same GDS, netlist and SPEF,
 byte for byte. r09 closed r08's misses at their causes: the capture-mode hold at the
 register port, the controller registers' clock slew, the signal slews, the static
 IR drop and the gate-level failure from a random start (the host reset now opens the
 host clock switch).
 
-The ECO stage (`make eco`, flow/eco.tcl) routed clean and was signed off once, on
-r08 ([r08-eco](runs/r08-eco.rst)).
+## Functional ECO (release 1.1, not closed)
+
+The fix for DR-21 is a patch in eco/ that `make eco` applies to a copy of the
+sources. The copy is synthesized as rtl/ is, scripts/eco/cone_diff.py finds the six
+changed registers and two new gates by comparing the netlists by logic, and
+flow/eco.tcl with flow/eco_edits.tcl puts them into the routed 1.0.1 database with
+every other cell locked. signoff/kluang_xce_eco.toml (with [frozen] on the 1.0.1
+database) signs it off with `make signoff VARIANT=eco`. The edits are right, and
+the patched sources pass the bench, coverage, mutants and the random-start reset
+check, but in four routing tries the ECO left 98 to 733 router violations: the new
+DFFASRHQNx1 registers carry M2 pins and an obstruction, and the controllers stand in
+the densest routing ([r11](runs/r11-eco-dr21.rst)). There is no ECO layout, no
+ECO sign-off and no release 1.1 yet.
+
+The hold-and-slew ECO of r08 ([r08-eco](runs/r08-eco.rst)) used the same stage
+before it took functional edits.
 
 Open or not done:
 
 * The fe and proc clock controllers keep an unreset enable, so at power-on their
   domains can see up to three more clock edges before a reset acts (design review
-  DR-21). The functional ECO of release 1.1 is to fix it on this layout.
+  DR-21). A gate-level check from 100 random starts (scripts/reset_start.sh) fails on
+  the 1.0.1 final netlist in 25 starts ([record](runs/r10-reset-start-release.rst));
+  it is listed in signoff/pending. The fix is written as a functional ECO (below),
+  which is not closed.
+* The plan's reset bound of three cycles was short for ``lane_lock``, whose reset path
+  is five fe_clk edges long in every reset (design review DR-23). The plan now gives
+  five cycles; the RTL is unchanged.
 * 31 of the 480 lane input registers stand more than 20 um from their pins (up to
   86 um), against the plan's placement rule; every lane input meets setup with the
   longer wire (design review DR-22).
@@ -114,7 +136,8 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make signoff` | the whole build to GDS and the views, then `signoff run signoff/kluang_xce.toml` (every check, three modes, SS, TT and FF) beside the project's own checks; `RECORD=1` writes runs/signoff.csv |
-| `make eco` | the ECO on the routed block (flow/eco.tcl) as the flow variant eco; `make signoff VARIANT=eco` signs it off |
+| `make eco` | the functional ECO of eco/*.patch on the routed 1.0.1 layout (flow/eco.tcl) as the flow variant eco; `make signoff VARIANT=eco` signs it off with signoff/kluang_xce_eco.toml |
+| `make eco-edits` | the patched copy's synthesis and the edits that scripts/eco/cone_diff.py finds, against eco/*.edits.txt |
 | `make views`, `make views-update` | the hand-off views of the final layout; the second copies the small ones into views/ |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into build/kluang_xce; a stage reruns when the content of its inputs changes |
 | `make own-checks` | the project's own checks on the final layout (below), each miss listed in signoff/pending |
@@ -135,6 +158,9 @@ The project's own checks, for what `signoff` does not measure:
 | scripts/pulse_check.sh | two full-width pulses per capture trigger and none in shift or on a mode change, on the RTL and the final netlist, mode changes at 17 phases | tests/cases/pulse, tests/cases/clock_controller_*.v |
 | scripts/scan_shift.sh | a shift through all eight chains on a netlist, chains balanced within 10% | tests/cases/scan |
 | scripts/reset_xcheck.sh | no control output unknown after reset, Icarus from an all-X start, RTL and netlist | tests/cases/reset |
+| scripts/reset_start.sh | every domain output at its reset value by the fifth edge of its clock port after the reset falls, from 100 random power-on states (Verilator), on a netlist or the RTL | tests/cases/reset_start (the 1.0.1 netlist is its bad input) |
+| scripts/eco/cone_diff.py | the ECO's changed registers and copied gates, by logic | tests/cases/eco |
+| scripts/views/check_no_paths.py, scripts/views/fixed_dates.py | no view names the checkout or build folder; GDS and SPEF dates fixed | tests/cases/release |
 
 build/ is a link to a folder outside the checkout, made by hand, so a clean checkout
 starts empty.
