@@ -139,8 +139,8 @@ taps, in um2. A dash means the run did not reach that stage.
      - 51,513 cells, 7,166.3 um2, equal to r09
 
    * - r11
-     - functional ECO for DR-21 on r10's layout, four tries of flow/eco.tcl
-     - ECO detailed route, four tries; not closed
+     - functional ECO for DR-21 on r10's layout, five tries of flow/eco.tcl
+     - ECO detailed route, five tries; not closed
      - \-
      - \-
      - \-

@@ -6,8 +6,9 @@ routed 1.0.1 layout as a functional ECO: ``eco/dr21_controller_reset.patch`` on 
 of the sources, that copy synthesized by the flow's own script, ``scripts/eco/cone_diff.py``
 comparing its netlist with 1.0.1's, and ``flow/eco.tcl`` with ``flow/eco_edits.tcl``
 editing the routed database (``make eco``). The edits are found and applied as
-intended, but detailed routing did not reach zero violations in four tries, so there
-is no ECO layout to sign off and release 1.1 was not made. 1.0.1 stays the layout
+intended, but detailed routing did not reach zero violations in five tries, so there
+is no ECO layout to sign off and release 1.1 was not made (a fifth try is described
+below). 1.0.1 stays the layout
 handed over.
 
 The edits
@@ -95,8 +96,15 @@ Not done: the ECO layout, its sign-off with [frozen] and equiv, its views, and r
 * ``scripts/reset_start.sh`` passes all 100 starts on the patched synthesized netlist
   and fails 25 on the 1.0.1 final netlist (record r10 reset starts).
 
-A fifth try, with the stage as committed with this record, moves each new cell out of
-the dense cluster before legalization: to the spot within 6 um and 8 rows whose 1 um
-tiles carry the fewest M1 and M2 route guides (the new registers moved 2.2 to 8.2 um,
-the NAND2 gates about 6 um). It was routing when this record was written; its result
-is not in this record.
+A fifth try, the stage as committed, moves each new cell out of the dense cluster
+before legalization: to the spot within 6 um and 8 rows whose 1 um tiles carry the
+fewest M1 and M2 route guides (the new registers moved 2.2 to 8.2 um, the NAND2 gates
+about 6 um), and otherwise runs as try 4 (147 nets over the new cells routed again).
+It left 1,223 violations after the first iteration and 321 after the second route
+(156 shorts, 111 end-of-line keep-outs), still within 20 um of the controllers, and
+was stopped. Try 3, which routed the fewest nets again, came closest; every try that
+routed more nets around the controllers did worse.
+
+On the patched RTL, the reset X-check (``scripts/reset_xcheck.sh``) and the pulse check
+(``scripts/pulse_check.sh --rtl --controller``, six runs, mode changes at every phase)
+pass.

@@ -85,7 +85,7 @@ flow/eco.tcl with flow/eco_edits.tcl puts them into the routed 1.0.1 database wi
 every other cell locked. signoff/kluang_xce_eco.toml (with [frozen] on the 1.0.1
 database) signs it off with `make signoff VARIANT=eco`. The edits are right, and
 the patched sources pass the bench, coverage, mutants and the random-start reset
-check, but in four routing tries the ECO left 98 to 733 router violations: the new
+check, but in five routing tries the ECO left 98 to 733 router violations: the new
 DFFASRHQNx1 registers carry M2 pins and an obstruction, and the controllers stand in
 the densest routing ([r11](runs/r11-eco-dr21.rst)). There is no ECO layout, no
 ECO sign-off and no release 1.1 yet.
