@@ -188,9 +188,10 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha $(START_SIGNOFF)/parasitics/SS.spe
 	ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# the layout that is handed over: the flow's own (VARIANT=base, signoff/kluang_xce.toml),
-# or the functional ECO on it (VARIANT=eco, signoff/kluang_xce_eco.toml)
-VARIANT ?= base
+# the layout that is handed over: the functional ECO (VARIANT=eco, signoff/kluang_xce_eco.toml,
+# release 1.1), or its start, the flow's own layout (VARIANT=base, signoff/kluang_xce.toml,
+# release 1.0.1)
+VARIANT ?= eco
 FINAL_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/$(VARIANT)
 FINAL_STAGE = $(if $(filter eco,$(VARIANT)),eco,final)
 SIGNOFF_NAME = $(if $(filter eco,$(VARIANT)),kluang_xce_eco,kluang_xce)
@@ -239,8 +240,9 @@ mode-timing:
 	  cat $(WORK_HOME)/mode_timing_$${mode}_$$corner.txt; \
 	done; done
 
-# continuous integration: the function checks beside the flow through placement,
-# then the early sign-off and the project's own checks on the placed database
+# continuous integration: the function checks of the design handed over (the ECO's
+# patched sources) beside the flow through placement, then the early sign-off and the
+# project's own checks on the placed database
 CI_OUT = $(WORK_HOME)/ci
 # every step goes through scripts/ci_step.sh, which lists the steps that passed; the
 # log closes on "ci: N passed, M failed"
@@ -248,7 +250,8 @@ CI_STEPS = $(CI_OUT)/steps.txt
 STEP = scripts/ci_step.sh $(CI_STEPS)
 ci:
 	@mkdir -p $(CI_OUT); rm -f $(CI_STEPS)
-	signoff run signoff/kluang_xce.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function \
+	$(STEP) eco-source $(MAKE) --no-print-directory eco-source
+	signoff run signoff/kluang_xce_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function \
 	  > $(CI_OUT)/function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory place NUM_CORES=8 > $(CI_OUT)/place.log 2>&1; place=$$?; \
 	wait $$function; function_status=$$?; \

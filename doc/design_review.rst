@@ -184,14 +184,13 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        switch, so from a random power-on state their domains can miss up to three
        clock edges at the start of a reset.
      - minor
-     - Written as a functional ECO on the 1.0.1 layout
+     - Closed in release 1.1 by a functional ECO on the 1.0.1 layout
        (eco/dr21_controller_reset.patch): each controller's own reset, or'ed with
        scan_mode, sets func_enable and clears func_closed and second_pulse at once.
-       The ECO's edits are found and applied, but its routing is not yet clean, so
-       1.0.1 keeps the weakness.
      - scripts/reset_start.sh from 100 random starts: fails on the 1.0.1 final
-       netlist in 25 starts (run r10), passes on the patched synthesized netlist
-       (run r11 record); the ECO layout's checks are not run
+       netlist in 25 starts (run r10), passes on the ECO's final netlist (run r12);
+       the ECO layout's sign-off with [frozen] and equiv, the pulse check, scan shift
+       and the reset X-check on it (run r12)
    * - DR-22
      - Port registers are not held within 20 um of their pins, which the lane budget's
        derivation assumes: in r09, 31 of the 480 lane input registers stand farther,

@@ -15,3 +15,19 @@ kluang_xce,setup_slack_ns,0.020356
 kluang_xce,synth_cells,45668
 kluang_xce,timed_endpoints,51327
 kluang_xce,wire_length_um,302184
+kluang_xce_eco,bench_edges_per_kcycle,1000
+kluang_xce_eco,bench_traffic_end_ns,11496
+kluang_xce_eco,bench_traffic_start_ns,2069
+kluang_xce_eco,cell_area_um2,7167.12
+kluang_xce_eco,core_area_um2,20806.1
+kluang_xce_eco,die_area_um2,22384.6
+kluang_xce_eco,excepted_endpoints,1932
+kluang_xce_eco,exceptions,24
+kluang_xce_eco,hold_slack_ns,0.006645
+kluang_xce_eco,max_delays_ns,18.941
+kluang_xce_eco,period_ns,0.941
+kluang_xce_eco,power_mw,164.595
+kluang_xce_eco,setup_slack_ns,0.021724
+kluang_xce_eco,synth_cells,46100
+kluang_xce_eco,timed_endpoints,51333
+kluang_xce_eco,wire_length_um,302418

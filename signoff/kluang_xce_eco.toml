@@ -16,7 +16,20 @@ gds = "build/$work/results/asap7/kluang_xce/eco/6_final.gds"
 [frozen]
 start = "build/$work/results/asap7/kluang_xce/base/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = []
+except = [
+  "u_fe_clock.func_closed$_DFF_P_",
+  "u_fe_clock.func_closed$_DFF_PN0_",
+  "u_fe_clock.func_enable$_DFF_P_",
+  "u_fe_clock.func_enable$_DFF_PN1_",
+  "u_fe_clock.second_pulse$_SDFF_PN0_",
+  "u_fe_clock.second_pulse$_DFF_PN0_",
+  "u_proc_clock.func_closed$_DFF_P_",
+  "u_proc_clock.func_closed$_DFF_PN0_",
+  "u_proc_clock.func_enable$_DFF_P_",
+  "u_proc_clock.func_enable$_DFF_PN1_",
+  "u_proc_clock.second_pulse$_SDFF_PN0_",
+  "u_proc_clock.second_pulse$_DFF_PN0_",
+]
 reason = "DR-21: the fe and proc clock controllers' func_enable, func_closed and second_pulse registers gain an asynchronous set or reset from the controller's reset (eco/dr21_controller_reset.patch), so each is replaced by a DFFASRHQNx1 under its new name; a NAND2 gate per controller and the nearest tie cells of the flow drive the new pins"
 
 # the ECO's edits: the registers and gates that scripts/eco/cone_diff.py finds between
@@ -24,3 +37,21 @@ reason = "DR-21: the fe and proc clock controllers' func_enable, func_closed and
 [[rebuilt]]
 committed = "eco/dr21_controller_reset.edits.txt"
 built = "build/$work/results/asap7/kluang_xce/eco/eco_edits.txt"
+
+# hand-off views: the committed copies in views/ equal the ones make views builds from
+# the final layout
+[[rebuilt]]
+committed = "views/kluang_xce.lef"
+built = "build/$work/views/kluang_xce.lef"
+
+[[rebuilt]]
+committed = "views/kluang_xce_*.lib"
+built = "build/$work/views/kluang_xce_*.lib"
+
+[[rebuilt]]
+committed = "views/kluang_xce_lane_pins.csv"
+built = "build/$work/views/kluang_xce_lane_pins.csv"
+
+[[rebuilt]]
+committed = "views/kluang_xce_*.sdc"
+built = "build/$work/views/kluang_xce_*.sdc"

@@ -162,11 +162,16 @@ def main():
         fail(f"cannot read {report_file}: {error}")
     if not args.odb.is_file():
         fail(f"missing layout {args.odb}")
-    layouts = [name for name in inputs if name.endswith(".odb")]
-    if len(layouts) != 1:
-        fail(f"{report_file} lists {len(layouts)} layouts, not one")
-    if sha256(args.odb) != inputs[layouts[0]]:
-        fail(f"{args.odb} is not the layout sign-off timed ({layouts[0]})")
+    # An ECO's report also lists its [frozen] start, so the layout that sign-off timed is
+    # the copy in its own folder.
+    timed = args.signoff_out / "layout" / "final.odb"
+    if not timed.is_file():
+        fail(f"no timed layout {timed}")
+    digest = sha256(args.odb)
+    if digest != sha256(timed):
+        fail(f"{args.odb} is not the layout sign-off timed ({timed})")
+    if digest not in [inputs[name] for name in inputs if name.endswith(".odb")]:
+        fail(f"{report_file} does not list {args.odb} among its inputs")
 
     views = {}
     for override in args.sdc:

@@ -37,18 +37,33 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def read_config(path):
+def load_config(path, seen=()):
     try:
         with open(path, "rb") as stream:
             config = tomllib.load(stream)
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"cannot read {path}: {error}")
+    entries = {"mode": list(config.get("mode", [])), "crossing": list(config.get("crossing", []))}
+    # includes name files from the project's root, as signoff reads them
+    for name in config.get("include", []):
+        included = (ROOT / name).resolve()
+        if included in seen:
+            fail(f"{path}: include {name} loops")
+        for key, values in load_config(included, seen + (included,)).items():
+            entries[key] += values
+    return entries
+
+
+def read_config(path):
+    entries = load_config(Path(path).resolve())
     modes = {}
-    for entry in config.get("mode", []):
+    for entry in entries["mode"]:
         if "name" not in entry or not entry.get("sdc"):
             fail(f"{path}: a [[mode]] without a name or SDC")
         modes[entry["name"]] = entry["sdc"]
-    crossings = config.get("crossing", [])
+    if not modes:
+        fail(f"{path}: no [[mode]] in it or its includes")
+    crossings = entries["crossing"]
     for number, entry in enumerate(crossings, 1):
         if not str(entry.get("reason", "")).strip():
             fail(f"{path}: [[crossing]] {number} (from {', '.join(entry.get('from', []))}) has no reason")

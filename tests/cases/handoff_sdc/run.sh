@@ -47,8 +47,14 @@ check() {
 # generator: a crossing and an exception without a written reason
 expect crossing_no_reason "\[\[crossing\]\] 1 (from u_fe_load.request) has no reason" \
   write --config "$here/crossing_no_reason.toml"
+expect no_mode "no \[\[mode\]\] in it or its includes" \
+  write --config "$here/no_mode.toml"
 expect func_no_reason "func_no_reason.sdc:7: set_case_analysis has no written reason" \
   write --modes func --sdc "func=$here/func_no_reason.sdc"
+
+# check: a layout other than the one sign-off timed (the placed start database)
+expect other_layout "is not the layout sign-off timed" \
+  check --views "$work/views" --odb "$(dirname "$results")/base/3_place.odb"
 
 # check: a view that still needs the helper
 expect source_helper "func.sdc:[0-9]*: names the sign-off helper" \
