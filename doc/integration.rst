@@ -9,9 +9,11 @@ read by the host over a 125 MHz register port. It is a hard block of 183.24 x
 122.16 um in ASAP7, signed off flat at 941 ps (SS, 0.63 V, 100 C) in three modes
 (func, shift, capture).
 
-The layout handed over is run r09, built from commit 0051abb and signed off on
-commit 0956635 with SIGNOFF PASS (every check passed, none open). Figures here
-come from r09 and name the check that made them. The points still open that
+The layout handed over is release 1.1, run r12: the routed layout of release 1.0.1
+with a functional ECO that gives the fe and proc clock controllers a reset (design
+review DR-21), built from commit 95fdc78 and signed off with SIGNOFF PASS (every
+check passed, none open, [frozen] against the 1.0.1 layout). Figures here come from
+r12 and name the check that made them. The points still open that
 concern the top are listed at the end.
 
 Hand-off views
@@ -21,9 +23,9 @@ Hand-off views
 ``build/kluang_xce/views``. It runs no flow stage and stops if the final layout is
 missing. ``make views-update`` runs it and then copies the small views into
 ``views/``, where they are committed. Sign-off's rebuilt check holds every
-committed copy to the build, and on r09 all eight matched.
+committed copy to the build, and on r12 all eight matched.
 
-.. list-table:: Views of r09
+.. list-table:: Views of r12
    :header-rows: 1
 
    * - View
@@ -67,7 +69,7 @@ top's timer must therefore accept ``-reference_pin`` on ``set_input_delay`` and
 ``set_output_delay``, as OpenSTA does. Times in the views are in ps and
 capacitances in fF, as in the ASAP7 libraries.
 
-.. list-table:: Reference pins of the SDC views, r09
+.. list-table:: Reference pins of the SDC views, r12
    :header-rows: 1
 
    * - Clock
@@ -76,24 +78,24 @@ capacitances in fF, as in the ASAP7 libraries.
      - Off the mean, at most (ps)
    * - fe_clk
      - func, capture
-     - ``u_fe_core.u_lane_port.port_data[221]$_DFF_P_/CLK``
-     - 0.04
+     - ``u_fe_core.u_lane_port.port_data[222]$_DFF_P_/CLK``
+     - 0.05
    * - proc_clk
      - func, capture
-     - ``u_proc_core.g_slot[1].u_bank_b.older_word[47]$_DFF_P_/CLK``
-     - 0.16
+     - ``u_proc_core.g_slot[1].u_bank_b.oldest_word[56]$_DFF_P_/CLK``
+     - 0.23
    * - host_clk
      - func
-     - ``u_proc_request.u_answer_sync.stage1$_DFF_P_/CLK``
-     - 0.28
+     - ``u_fe_reset_notice.stage1$_DFF_P_/CLK``
+     - 0.30
    * - scan_clk
      - shift
-     - ``u_edge_fifo.rd_data[30]$_DFFE_PP_/CLK``
-     - 0.79
+     - ``u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK``
+     - 0.76
    * - scan_clk
      - capture
-     - ``u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK``
-     - 0.03
+     - ``u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK``
+     - 0.05
 
 In func mode scan_clk reaches no register, so its budgets count from its edge at
 the port. The pins change with every layout, so the views must be taken from the
@@ -101,8 +103,8 @@ same run as the netlist and SPEF they are used with.
 
 ``make check-views-sdc`` times each SDC view on the final layout with sign-off's
 libraries and parasitics and compares the slack with sign-off's, allowing 1 ps. On
-r09 the worst setup and hold slack came within 0.63 ps of sign-off's in every mode
-and corner, and every endpoint within 0.95 ps.
+r12 the worst setup and hold slack came within 0.61 ps of sign-off's in every mode
+and corner, and every endpoint within 0.90 ps.
 
 Clocks
 ------
@@ -112,7 +114,8 @@ through a clock controller beside their pin, which ORs a functional and a scan g
 and the tree is built from the controller's output. host_clk has the same two-gate
 switch. In shift and capture the host switch passes scan_clk. Outside scan_mode the
 host reset opens the switch's functional gate, so host_clk reaches the host domain
-from its first edge after power-on, whatever state the switch starts in.
+from its first edge after power-on, whatever state the switch starts in. The fe and
+proc controllers do the same on their own domain's reset (from release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +157,7 @@ register and SRAM clock pin behind it. It is the latest arrival with the 5% late
 derate, in func mode, on the flow's extracted parasitics. The specification allows
 350 ps of insertion delay and 80 ps of skew in each domain.
 
-.. list-table:: Insertion delay and skew, r09 own clock tree check
+.. list-table:: Insertion delay and skew, r12 own clock tree check
    :header-rows: 1
 
    * - Clock
@@ -166,42 +169,42 @@ derate, in func mode, on the flow's extracted parasitics. The specification allo
    * - fe_clk
      - SS
      - 3,646
-     - 259.2
-     - 238.5
-     - 20.7
+     - 259.6
+     - 238.2
+     - 21.4
    * - fe_clk
      - FF
      - 3,646
-     - 161.0
-     - 144.1
-     - 16.9
+     - 161.4
+     - 144.0
+     - 17.4
    * - proc_clk
      - SS
      - 4,189
-     - 317.3
-     - 253.5
-     - 63.8
+     - 317.0
+     - 253.3
+     - 63.7
    * - proc_clk
      - FF
      - 4,189
-     - 208.9
-     - 151.3
-     - 57.6
+     - 208.6
+     - 151.2
+     - 57.4
 
 The latest proc_clk sink at both corners is an SRAM write clock pin
 (``u_proc_core.g_slot[4].u_bank_b.u_sram.u_macro/wclk``), whose load comes from the
 typical-only SRAM view, so the proc_clk figures are estimates. Each controller's
 own twelve registers (pulse counter and synchronizers), which the clock reaches
-ahead of the gates, are not counted. In r09 they are placed beside their clock
-buffer, and the latest of them sees fe_clk at 47.4 ps (SS) and 25.2 ps (FF), and
-proc_clk at 65.5 ps and 34.3 ps.
+ahead of the gates, are not counted. They are placed beside their clock buffer, and
+in r12 the latest of them sees fe_clk at 47.8 ps (SS) and 25.6 ps (FF), and proc_clk
+at 66.5 ps and 34.9 ps.
 
 Every port budget counts from the clock's mean arrival at the block's registers,
 which sign-off computes as the mean, over the clock's registers, of the midpoint
 between early and late arrival (SRAM pins not counted). The port registers lie
 close to that mean.
 
-.. list-table:: Mean register clock arrival, r09 sign-off
+.. list-table:: Mean register clock arrival, r12 sign-off
    :header-rows: 1
 
    * - Clock
@@ -212,34 +215,34 @@ close to that mean.
      - Port registers, farthest from the mean at SS
    * - fe_clk
      - func, capture
-     - 229.1
-     - 172.9
-     - 141.3
-     - 488 registers, within 6.2 ps
+     - 229.0
+     - 172.8
+     - 141.2
+     - 488 registers, within 6.4 ps
    * - proc_clk
      - func, capture
-     - 246.1
-     - 184.7
-     - 150.5
-     - 3 registers, within 7.3 ps
+     - 246.0
+     - 184.6
+     - 150.4
+     - 3 registers, within 5.9 ps
    * - host_clk
      - func
      - 163.2
      - 122.1
      - 99.1
-     - 78 registers, within 8.2 ps
+     - 78 registers, within 8.3 ps
    * - scan_clk
      - shift
-     - 336.1
-     - 252.2
-     - 205.0
-     - 582 registers, within 23.0 ps
+     - 336.3
+     - 252.3
+     - 205.1
+     - 582 registers, within 23.2 ps
    * - scan_clk
      - capture
-     - 330.2
+     - 330.3
      - 245.1
      - 196.7
-     - 78 registers, within 6.0 ps
+     - 78 registers, within 6.1 ps
 
 The chip's clock tree should treat each clock pin of the block as a sink that
 already carries this insertion delay. A Liberty view of the block times its arcs
@@ -328,7 +331,7 @@ above, and are the same at SS, TT and FF.
 The input delay of 612 ps on the lane bus is the front end's share of the fe_clk
 cycle at SS. It covers the front end's clock-to-output, logic and wire up to the
 block's pin, and counts from the fe_clk edge as it reaches this block's registers,
-229.1 ps after the edge at the fe_clk pin at SS and 141.3 ps at FF (r09). The 612 ps
+229.0 ps after the edge at the fe_clk pin at SS and 141.2 ps at FF (r12). The 612 ps
 are therefore only the front end's if its launching flops are clocked that late.
 The chip's tree must deliver the front end's clock to its flops as late as fe_clk
 reaches this block's port registers, that is, balanced against the block's
@@ -339,14 +342,15 @@ same reference. Each instance is balanced against its own group's front end.
 
 Inside the block the 612 ps leave about 200 ps at SS from pin to port register,
 after 28 ps of uncertainty, 40 ps of SDFH setup, 15 ps of derate on the capture
-clock and 40 ps for a port register clocked early. r09 met this with 20.4 ps of
+clock and 40 ps for a port register clocked early. r12 met this with 21.7 ps of
 setup slack at SS on ``lane_tie[61]``, the block's worst setup path, and with
-109.2 ps on the output ``lane_lock[4]``. Func-mode hold was met at every corner,
-worst +7.6 ps at FF on an SRAM read address pin, which rests on the typical-only
+107.5 ps on the output ``lane_lock[4]``. Func-mode hold was met at every corner,
+worst +6.6 ps at FF on an SRAM read address pin, which rests on the typical-only
 SRAM view and is an estimate.
 
 The specification places port registers within 20 um of their pins, and the layout
-does not hold to that everywhere. Measured in r09's final DEF along x and y from
+does not hold to that everywhere. Measured in r09's final DEF (the ECO of r12 moved
+no cell) along x and y from
 each lane input pin to its port register, 449 of the 480 lane inputs are within
 20 um (median 4.9 um), and 31 are farther, up to 86 um for ``lane_amp[4]``. The
 register of ``lane_tie[61]``, the worst setup path above, stands 52 um from its
@@ -354,7 +358,7 @@ pin. Every one of these paths meets setup at every corner, and the slack above
 includes the longer wire. The front end's share of the cycle is not affected.
 
 The acquisition pins follow the same rule with 425 ps each way against proc_clk
-(246.1 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
+(246.0 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
 reaches the block's registers. ``acq_arm`` and ``acq_stop`` are sampled in every
 proc_clk cycle, and ``acq_done`` is a level.
 
@@ -414,9 +418,9 @@ the register port and test controller to the west.
 Each lane's 61 pins run from west to east as ``lane_data[32i]`` to ``[32i+31]``,
 ``lane_edge[5i]`` to ``[5i+4]``, ``lane_tie[8i]`` to ``[8i+7]``, ``lane_amp[8i]`` to
 ``[8i+7]``, ``lane_phase[6i]`` to ``[6i+5]``, ``lane_valid[i]`` and ``lane_lock[i]``,
-spread evenly over the middle 90% of the lane's eighth, about 0.34 um apart. In r09
+spread evenly over the middle 90% of the lane's eighth, about 0.34 um apart. In r12
 lane 0 starts at x = 1.164 um and lane 7 ends at x = 182.076 um, and every pin is
-where it was in r08. The lane pin-order table ``views/kluang_xce_lane_pins.csv``,
+where it was in r08 (sign-off's [frozen] check holds the pins of r12 to 1.0.1's). The lane pin-order table ``views/kluang_xce_lane_pins.csv``,
 generated from the final database, is authoritative, and the front end's lane
 outputs should follow it.
 
@@ -478,7 +482,7 @@ about 235 mA, with fe_clk and proc_clk at 941 ps, host_clk at 8 ns and scan_clk
 stopped. Activity was taken from 2,069 to 11,496 ns of the run on the final
 netlist.
 
-.. list-table:: Power on the workload, r09 sign-off
+.. list-table:: Power on the workload, r12 sign-off
    :header-rows: 1
 
    * - Group
@@ -500,7 +504,7 @@ estimate. Leakage is 1.9 mW of the total.
 
 Static IR drops of the levels add. The specification gives this block 3% of the
 supply per rail, and the chip's budget must leave room for that on top of its own
-drop to the block's M9 pins. r09 sign-off measured 1.64% (11.5 mV) on VDD and
+drop to the block's M9 pins. r12 sign-off measured 1.64% (11.5 mV) on VDD and
 1.53% (10.7 mV) on VSS, both within the 3% and both worst over the SRAM of slot 0,
 bank B (``u_proc_core.g_slot[0].u_bank_b.u_sram.u_macro``, near x = 21.9 um,
 y = 103 um). The drop rests on the 3.5 mW charged to each SRAM and is an estimate.
@@ -556,11 +560,11 @@ and the next pair needs the trigger to fall and rise again.
 
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 8,006 scan
 flops. Each flop passes its inverted output to the next, so a chain of odd length
-returns its data inverted. The table is from r09's own scan shift check, which
+returns its data inverted. The table is from r12's own scan shift check, which
 shifted through all eight chains on the final netlist, and agrees with the views'
 chain-order report.
 
-.. list-table:: Scan chains, r09
+.. list-table:: Scan chains, r12
    :header-rows: 1
 
    * - Chain
@@ -598,7 +602,7 @@ The lockup latches (DLLx1) stand where a chain passes from one clock tree to the
 next. Each is clocked by the tree that the chain leaves and is open while that clock
 is low, so the first flop of the next tree takes the bit half a scan_clk period
 later. The order of every flop on each chain is in the views' chain-order report
-``kluang_xce_scan_chains.rpt``, written from r09's final database, and belongs to
+``kluang_xce_scan_chains.rpt``, written from r12's final database, and belongs to
 the delivered netlist. The controllers' pulse counters and synchronizers and the
 reset synchronizer flops are not on any chain.
 
@@ -640,9 +644,16 @@ pipeline behind it, so the domain's outputs follow it within five cycles of the
 domain's clock port after the reset port falls (``lane_lock`` takes five,
 ``acq_done`` and the host outputs three). In those cycles ``host_ack`` can still
 complete a transfer that was pending, also at power-on, where it may start high.
-The host reset also opens the functional gate of the host clock switch (see Clocks),
-so host_clk clocks the host domain from its first edge after power-on. The fe and
-proc controllers have no such reset yet (see Open points).
+Each domain's reset also opens the functional gate of its clock controller or
+switch (see Clocks), so the domain is clocked from the first edge of its clock port
+after power-on and the bound above holds at power-on too. In release 1.1 the fe and
+proc controllers take this reset on the asynchronous set and reset pins of their
+gate registers. Sign-off times recovery and removal there (r12: recovery +760 ps at
+SS, removal +34.5 ps at FF). In 100 random power-on states of the final netlist
+(``scripts/reset_start.sh``), ``lane_lock`` held its reset value from the fifth
+fe_clk edge and ``acq_done`` from the third proc_clk edge. On release 1.0.1, whose
+fe and proc controllers had no such reset, the same check found ``lane_lock`` late
+until the eighth edge and ``acq_done`` until the sixth.
 
 The register port accepts no transfer to logic that is in reset. ``host_ack`` stays
 low until that reset has ended on both sides of every crossing the request uses.
@@ -654,8 +665,8 @@ The only view of ``fakeregfile_128x64`` is the ASAP7 platform's typical one (0.7
 25 C). It serves SS and FF as well, and the constraints derate its delays and its
 setup and hold checks by 10% at both corners. At SS its clock-to-output is 218 ps in
 the view and 240 ps with the derate. Every figure that rests on the SRAM is
-therefore an estimate. That includes timing of the bank paths (r09's worst hold,
-+7.6 ps at FF, ends on an SRAM read address pin), the proc_clk insertion delay and
+therefore an estimate. That includes timing of the bank paths (r12's worst hold,
++6.6 ps at FF, ends on an SRAM read address pin), the proc_clk insertion delay and
 skew (the latest sinks are SRAM clock pins), the power of the SRAMs and the IR drop,
 which is worst over an SRAM. The kit's behavioural model of the SRAM has other pins
 and other write behaviour, so the top's simulations must compile the project's model
@@ -664,15 +675,8 @@ and other write behaviour, so the top's simulations must compile the project's m
 Open points
 -----------
 
-r09 closed every miss of r08. These points remain open at r09 and concern the top.
+These points remain open at r12 and concern the top.
 
-* The fe and proc clock controllers keep an enable without reset (design review
-  DR-21). From a random power-on state their domains can see up to three more clock
-  edges before the reset takes effect. In 100 random starts of the 1.0.1 final
-  netlist (``scripts/reset_start.sh``), ``lane_lock`` held its reset value only from
-  the eighth fe_clk edge and ``acq_done`` from the sixth proc_clk edge. At power-on
-  the top should therefore allow them eight cycles of their clock. The fix exists
-  as a functional ECO (eco/), whose layout is not yet routed clean.
 * The Liberty views model func mode only, and one extraction stands for SS, TT and
   FF because the platform has a single rule set, so only the cell delays differ
   between the corners. Shift and capture timing of the block at the top needs the

@@ -108,3 +108,5 @@ routed more nets around the controllers did worse.
 On the patched RTL, the reset X-check (``scripts/reset_xcheck.sh``) and the pulse check
 (``scripts/pulse_check.sh --rtl --controller``, six runs, mode changes at every phase)
 pass.
+
+A sixth try, which routed every net again from the global routes, closed (run r12).

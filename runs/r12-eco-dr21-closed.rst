@@ -100,6 +100,9 @@ and new names. On the first run without it, the failures printed::
      - 1.64% / 1.53%
      - 1.64% / 1.53%
 
+The new asynchronous pins are timed too: recovery +760 ps at SS and removal +34.5 ps
+at FF, both from the controller's reset synchronizer to its own gate registers.
+
 equiv holds against the patched RTL's synthesized netlist (6 of 6 items), and rtl
 against the patched sources. The bench (16 of 16), coverage (99.7% lines, 99.6%
 branches), mutants (100%, control 95%) and gatesim from random starts (20 of 20)
@@ -125,5 +128,9 @@ split into kluang_xce_common.toml: write_views.py read only signoff/kluang_xce.t
 found no mode there and wrote nothing, without an error. It now follows the includes
 and fails when no mode is left (tests/cases/handoff_sdc, case no_mode). The views were
 then written from the ECO layout and committed.
+
+``make check-views-sdc`` on the new views: every mode and corner within 0.61 ps of
+sign-off's slack, every endpoint within 0.90 ps. ``make test-views-sdc`` rejects each
+bad case, no_mode and other_layout included.
 
 Not done here: the release run from a clean checkout (recorded separately).
