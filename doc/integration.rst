@@ -12,8 +12,9 @@ read by the host over a 125 MHz register port. It is a hard block of 183.24 x
 The layout handed over is release 1.1, run r12: the routed layout of release 1.0.1
 with a functional ECO that gives the fe and proc clock controllers a reset (design
 review DR-21), built from commit 95fdc78 and signed off with SIGNOFF PASS (every
-check passed, none open, [frozen] against the 1.0.1 layout). Figures here come from
-r12 and name the check that made them. The points still open that
+check passed, none open, [frozen] against the 1.0.1 layout), and again from a clean
+checkout with ``--release`` (run r13, with the same GDS, netlist and SPEF). Figures
+here come from r12 and name the check that made them. The points still open that
 concern the top are listed at the end.
 
 Hand-off views

@@ -30,7 +30,9 @@ the 2.16 um grid.
 Figures are from run r12, the functional ECO of release 1.1 on release 1.0.1's
 layout, built from commit 95fdc78 (`make eco`, then `make signoff VARIANT=eco`) and
 signed off with signoff/kluang_xce_eco.toml ([record](runs/r12-eco-dr21-closed.rst)).
-The release run from a clean checkout is recorded under Releases. Proc figures that
+The release run r13 ([record](runs/r13-release-1.1.rst)), from a clean checkout of
+95fdc78 with an empty build folder, gave SIGNOFF PASS from `make signoff` and from
+`--release`, with the same GDS, netlist and SPEF. Proc figures that
 include SRAM pins or the power of the SRAMs rest on the typical-only SRAM model and
 are estimates.
 
@@ -66,7 +68,7 @@ The repository holds branch main only, so the releases are listed here.
 |---|---|---|---|---|---|
 | 1.0 | 0051abb (run r09) | 43d1cd8 | [r09](runs/r09-third-signoff.rst), [r09 release](runs/r09-release.rst) | SIGNOFF PASS with --release (30 checks), on r09's own build folder | A clean rebuild of 43d1cd8 failed the rebuilt check on the three SDC views: their provenance line hashed the database, the netlist named a net after the checkout's path, and GDS and SPEF carried write dates. Fixed in 1.0.1. |
 | 1.0.1 | f3179ca (run r10; inputs equal to 368b65d's) | 368b65d | [r10](runs/r10-release-1.0.1.rst) | SIGNOFF PASS from a clean checkout of 368b65d with an empty build folder: `make signoff` (30 checks, every own check passing) and `--release` (30 checks) | DR-21 (the fe and proc clock controllers' reset), DR-22 (lane register distance) |
-| 1.1 | 95fdc78 (run r12, the DR-21 ECO on 1.0.1's layout) | 95fdc78 | [r12](runs/r12-eco-dr21-closed.rst) | SIGNOFF PASS of signoff/kluang_xce_eco.toml on r12's build folder (30 checks, every own check passing); the release run from a clean checkout is running | DR-22, the items below |
+| 1.1 | 95fdc78 (run r12, the DR-21 ECO on 1.0.1's layout) | 95fdc78 | [r12](runs/r12-eco-dr21-closed.rst), [r13](runs/r13-release-1.1.rst) | SIGNOFF PASS from a clean checkout of 95fdc78 with an empty build folder (run r13): `make signoff` (31 checks, every own check passing) and `signoff run signoff/kluang_xce_eco.toml --release` (31 checks); GDS, netlist and SPEF equal to r12's | DR-22, the items below |
 
 ## What is closed and what is open
 
@@ -77,7 +79,7 @@ into 1.0.1's routed layout as a functional ECO. signoff/kluang_xce_eco.toml sign
 off with [frozen] against the 1.0.1 database (placement, pins, pin order, outline and
 clock tree kept; only the six replaced registers listed) and equiv against the
 patched RTL's netlist: SIGNOFF PASS with signoff/pending empty and every own check
-passing (r12). r09 closed r08's misses at their causes: the capture-mode hold at the
+passing (r12), and again from a clean checkout with --release (r13). r09 closed r08's misses at their causes: the capture-mode hold at the
 register port, the controller registers' clock slew, the signal slews, the static IR
 drop and the gate-level failure from a random start.
 
@@ -88,9 +90,6 @@ Open or not done:
   whose pins changed. Five tries that routed only those nets, or those and their
   neighbours, left 98 to 733 router violations beside the controllers
   ([r11](runs/r11-eco-dr21.rst)). No cell other than the new ones moved.
-* The release run of 1.1 from a clean checkout (`make signoff`, then
-  `signoff run signoff/kluang_xce_eco.toml --release`) is recorded under Releases
-  once it has finished.
 * 31 of the 480 lane input registers stand more than 20 um from their pins (up to
   86 um), against the plan's placement rule; every lane input meets setup with the
   longer wire (design review DR-22).
