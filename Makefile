@@ -240,66 +240,8 @@ mode-timing:
 	  cat $(WORK_HOME)/mode_timing_$${mode}_$$corner.txt; \
 	done; done
 
-# continuous integration: the function checks of the design handed over (the ECO's
-# patched sources) beside the flow through placement, then the early sign-off and the
-# project's own checks on the placed database
-CI_OUT = $(WORK_HOME)/ci
-# every step goes through scripts/ci_step.sh, which lists the steps that passed; the
-# log closes on "ci: N passed, M failed"
-CI_STEPS = $(CI_OUT)/steps.txt
-STEP = scripts/ci_step.sh $(CI_STEPS)
-ci:
-	@mkdir -p $(CI_OUT); rm -f $(CI_STEPS)
-	$(STEP) eco-source $(MAKE) --no-print-directory eco-source
-	signoff run signoff/kluang_xce_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function \
-	  > $(CI_OUT)/function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory place NUM_CORES=8 > $(CI_OUT)/place.log 2>&1; place=$$?; \
-	wait $$function; function_status=$$?; \
-	cat $(CI_OUT)/function.log; \
-	$(STEP) function test $$function_status -eq 0 || exit 1; \
-	if [ $$place -ne 0 ]; then tail -40 $(CI_OUT)/place.log; fi; \
-	$(STEP) place test $$place -eq 0
-	$(STEP) early signoff run signoff/kluang_xce.toml --early $(RESULTS)/3_place.odb --out $(CI_OUT)/early
-	$(STEP) check-placed $(MAKE) --no-print-directory check-placed
-	$(STEP) test-check-placed $(MAKE) --no-print-directory test-check-placed
-	$(STEP) check-floorplan $(MAKE) --no-print-directory check-floorplan
-	$(STEP) test-floorplan-check $(MAKE) --no-print-directory test-floorplan-check
-	$(MAKE) --no-print-directory ci-own
-	@echo "ci: $$(grep -c . $(CI_STEPS)) passed, 0 failed"
-
-# the project's own checks that run before routing, each also on its bad inputs: reset
-# X-check and pulse check on the RTL, scan shift on the placed netlist, outline and cell
-# mix, the ECO's netlist comparison against the committed edits, and the power-on reset
-# check on the ECO's synthesized netlist beside the released one
-ci-own: $(ECO_SOURCE)/design.json
-	@mkdir -p $(CI_OUT)
-	$(STEP) reset-xcheck env RESET_BUILD=$(CI_OUT)/reset scripts/reset_xcheck.sh
-	$(STEP) reset-xcheck-eco env RESET_BUILD=$(CI_OUT)/reset_eco scripts/reset_xcheck.sh $(ECO_SOURCE)/rtl
-	$(STEP) reset-cases env RESET_BUILD=$(CI_OUT)/reset_cases tests/cases/reset/run.sh
-	$(STEP) pulse env PULSE_BUILD=$(CI_OUT)/pulse scripts/pulse_check.sh --rtl
-	$(STEP) pulse-eco env PULSE_BUILD=$(CI_OUT)/pulse_eco scripts/pulse_check.sh --rtl --controller $(ECO_SOURCE)/rtl/clock_controller.v
-	$(STEP) eco-cases tests/cases/eco/run.sh
-	$(STEP) eco-edits $(MAKE) --no-print-directory eco-edits
-	$(STEP) eco-edits-committed diff eco/dr21_controller_reset.edits.txt $(ECO_RESULTS)/eco_edits.txt
-	$(STEP) reset-start-cases env RESET_START_BUILD=$(CI_OUT)/reset_start tests/cases/reset_start/run.sh $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v
-	$(STEP) pulse-cases $(MAKE) --no-print-directory test-pulse-rtl
-	$(STEP) placed-netlist sh -c 'DATABASE=$(RESULTS)/3_place.odb NETLIST=$(CI_OUT)/3_place.v $(OPENROAD) -exit -no_init scripts/write_netlist.tcl > $(CI_OUT)/netlist.log 2>&1'
-	$(STEP) scan-shift env SCAN_BUILD=$(CI_OUT)/scan scripts/scan_shift.sh $(CI_OUT)/3_place.v $(subst /results/,/reports/,$(RESULTS))/scan_chains.rpt
-	$(STEP) release-cases tests/cases/release/run.sh $(RESULTS)/1_2_yosys.v $(CI_OUT)/3_place.v
-	$(STEP) scan-cases env SCAN_BUILD=$(CI_OUT)/scan_cases tests/cases/scan/run.sh $(CI_OUT)/3_place.v
-	$(STEP) outline env DATABASE=$(RESULTS)/2_floorplan.odb $(OPENROAD) -exit -no_init scripts/outline.tcl
-	$(STEP) outline-cases tests/cases/outline/run.sh $(RESULTS)/2_floorplan.odb
-	$(STEP) cell-mix env DATABASE=$(RESULTS)/3_place.odb $(OPENROAD) -exit -no_init scripts/cell_mix.tcl
-	$(STEP) cell-mix-cases tests/cases/cell_mix/run.sh $(RESULTS)/3_place.odb
-
-# the pulse check on the broken controllers in tests/cases: each must fail
-test-pulse-rtl:
-	@mkdir -p $(CI_OUT)
-	for bad in tests/cases/clock_controller_*.v; do \
-	  if PULSE_BUILD=$(CI_OUT)/pulse_bad scripts/pulse_check.sh --rtl --controller $$bad > $(CI_OUT)/pulse_bad.log 2>&1; then \
-	    echo "$$bad: pulse check passed a broken controller"; exit 1; \
-	  else echo "$$bad: pulse check failed as it must"; fi; \
-	done
+# continuous integration (ci.mk)
+include ci.mk
 
 # the own checks' bad inputs on the final layout (clock tree, pulse and scan on the netlist)
 test-own-checks:

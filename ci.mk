@@ -1,0 +1,109 @@
+# Continuous integration targets, included by the Makefile
+
+# continuous integration: the function checks of the design handed over (the ECO's
+# patched sources) beside the flow through placement, then the early sign-off and the
+# flow's and project's own checks on the placed database
+CI_OUT = $(WORK_HOME)/ci
+CI_STEPS = $(CI_OUT)/steps.txt
+STEP = scripts/ci_step.sh $(CI_STEPS)
+CI_MAKE = $(MAKE) --no-print-directory
+.PHONY: ci-function ci-rtl ci-eco ci-place ci-reset-start ci-early ci-scan ci-check-placed ci-check-floorplan ci-layout
+
+# The steps run in lanes, targets whose steps run one after another, and the lanes
+# run side by side within 15 threads (counted in brackets):
+#   1. eco-source
+#   2. ci-function [4] and ci-rtl [3] in the background, ci-eco [1]
+#   3. ci-place [8], then ci-reset-start [4] once ci-function has ended
+#   4. ci-early [4], ci-scan [4], ci-check-placed [4], ci-check-floorplan [1], ci-layout [2]
+# ci-eco builds the base netlist as well, ahead of ci-place, because two makes that
+# check the same stamps at once would clash on them.
+# A lane that stops short is counted as one failed step under its own name.
+ci:
+	@rm -rf $(CI_STEPS) $(CI_OUT)/logs; mkdir -p $(CI_OUT)/logs
+	@$(STEP) eco-source $(CI_MAKE) eco-source
+	@lane() { $(CI_MAKE) $$1 || echo "failed $$1" >> $(CI_STEPS); }; \
+	lane ci-function & function=$$!; \
+	lane ci-rtl & \
+	lane ci-eco; \
+	lane ci-place & \
+	wait $$function; \
+	lane ci-reset-start & \
+	wait; \
+	lane ci-early & lane ci-scan & lane ci-check-placed & lane ci-check-floorplan & lane ci-layout & \
+	wait
+	@$(STEP)
+
+ci-function:
+	@$(STEP) function signoff run signoff/kluang_xce_eco.toml --only lock,design,bench,coverage,mutants \
+	  -j 4 --out $(CI_OUT)/function
+
+# RTL checks, each also on its bad inputs
+ci-rtl:
+	@$(STEP) reset-xcheck env RESET_BUILD=$(CI_OUT)/reset scripts/reset_xcheck.sh
+	@$(STEP) reset-xcheck-eco env RESET_BUILD=$(CI_OUT)/reset_eco scripts/reset_xcheck.sh $(ECO_SOURCE)/rtl
+	@$(STEP) reset-cases env RESET_BUILD=$(CI_OUT)/reset_cases tests/cases/reset/run.sh
+	@$(STEP) pulse env PULSE_JOBS=3 PULSE_BUILD=$(CI_OUT)/pulse scripts/pulse_check.sh --rtl
+	@$(STEP) pulse-eco env PULSE_JOBS=3 PULSE_BUILD=$(CI_OUT)/pulse_eco scripts/pulse_check.sh --rtl \
+	  --controller $(ECO_SOURCE)/rtl/clock_controller.v
+	@$(STEP) pulse-cases env PULSE_JOBS=3 $(CI_MAKE) test-pulse-rtl
+	@$(STEP) eco-cases tests/cases/eco/run.sh
+
+# the ECO's netlist comparison against the committed edits
+ci-eco:
+	@$(STEP) eco-edits $(CI_MAKE) eco-edits
+	@$(STEP) eco-edits-committed --needs eco-edits diff eco/dr21_controller_reset.edits.txt $(ECO_RESULTS)/eco_edits.txt
+
+ci-place:
+	@$(STEP) place $(CI_MAKE) place NUM_CORES=8
+
+# power-on reset on the ECO's synthesized netlist beside the released one
+ci-reset-start:
+	@$(STEP) reset-start-cases --needs eco-edits env RESET_START_BUILD=$(CI_OUT)/reset_start \
+	  tests/cases/reset_start/run.sh $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v
+
+ci-early:
+	@$(STEP) early --needs place signoff run signoff/kluang_xce.toml --early $(RESULTS)/3_place.odb \
+	  -j 4 --out $(CI_OUT)/early
+
+# scan shift on the placed netlist
+ci-scan:
+	@$(STEP) placed-netlist --needs place env DATABASE=$(RESULTS)/3_place.odb NETLIST=$(CI_OUT)/3_place.v \
+	  $(OPENROAD) -exit -no_init scripts/write_netlist.tcl
+	@$(STEP) scan-shift --needs placed-netlist env SCAN_BUILD=$(CI_OUT)/scan scripts/scan_shift.sh \
+	  $(CI_OUT)/3_place.v $(subst /results/,/reports/,$(RESULTS))/scan_chains.rpt
+	@$(STEP) release-cases --needs placed-netlist tests/cases/release/run.sh $(RESULTS)/1_2_yosys.v $(CI_OUT)/3_place.v
+	@$(STEP) scan-cases --needs placed-netlist env SCAN_BUILD=$(CI_OUT)/scan_cases tests/cases/scan/run.sh \
+	  $(CI_OUT)/3_place.v
+
+ci-check-placed:
+	@$(STEP) check-placed --needs place $(CI_MAKE) check-placed NUM_CORES=4
+	@$(STEP) test-check-placed --needs place $(CI_MAKE) test-check-placed
+
+ci-check-floorplan:
+	@$(STEP) check-floorplan --needs place $(CI_MAKE) check-floorplan NUM_CORES=1
+	@$(STEP) test-floorplan-check --needs place $(CI_MAKE) test-floorplan-check
+
+# outline and cell mix
+ci-layout:
+	@$(STEP) outline --needs place env DATABASE=$(RESULTS)/2_floorplan.odb $(OPENROAD) -exit -no_init \
+	  scripts/outline.tcl
+	@$(STEP) outline-cases --needs place tests/cases/outline/run.sh $(RESULTS)/2_floorplan.odb
+	@$(STEP) cell-mix --needs place env DATABASE=$(RESULTS)/3_place.odb $(OPENROAD) -exit -no_init \
+	  scripts/cell_mix.tcl
+	@$(STEP) cell-mix-cases --needs place tests/cases/cell_mix/run.sh $(RESULTS)/3_place.odb
+
+# the project's own checks that run before routing, one lane after another, on the
+# placed database that is already there
+ci-own: $(ECO_SOURCE)/design.json
+	@rm -rf $(CI_STEPS) $(CI_OUT)/logs; mkdir -p $(CI_OUT)/logs
+	@$(CI_MAKE) ci-rtl ci-eco ci-reset-start ci-scan ci-layout
+	@$(STEP)
+
+# the pulse check on the broken controllers in tests/cases: each must fail
+test-pulse-rtl:
+	@mkdir -p $(CI_OUT)
+	for bad in tests/cases/clock_controller_*.v; do \
+	  if PULSE_BUILD=$(CI_OUT)/pulse_bad scripts/pulse_check.sh --rtl --controller $$bad > $(CI_OUT)/pulse_bad.log 2>&1; then \
+	    echo "$$bad: pulse check passed a broken controller"; exit 1; \
+	  else echo "$$bad: pulse check failed as it must"; fi; \
+	done

@@ -148,7 +148,7 @@ Python 3.
 | `make mode-timing DATABASE=... [PROPAGATED=1] [SPEF=...]` | setup and hold per mode and clock, one corner per session |
 | `make outline` | rewrites flow/outline.mk from the synthesized netlist (done at RTL freeze) |
 | `make picture` | layout picture of the final database |
-| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants of the patched sources through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the scan shift on the placed netlist, outline and cell mix, the ECO's edits and the random-start reset check, each also on its bad inputs; every step goes through scripts/ci_step.sh and the log closes on `ci: N passed, M failed`; about 45 minutes here |
+| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants of the patched sources through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the scan shift on the placed netlist, outline and cell mix, the ECO's edits and the random-start reset check, each also on its bad inputs; the steps run in lanes side by side within 15 threads (ci.mk), each step's log is printed whole when it ends, and the log closes on `N passed, M failed`; 33 minutes from a clean checkout with an empty HOME, 26 steps, on this machine beside an 8-thread flow run (the place step, 21 minutes of it, is the longest lane) |
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
 
 The project's own checks, for what `signoff` does not measure:
