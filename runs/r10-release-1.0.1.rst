@@ -41,10 +41,11 @@ rerunning a stage).
 Cheap checks before the long run
 --------------------------------
 
-* Synthesis of f3179ca in /work/main and in a fresh clone gave byte-identical
-  1_1_yosys_canonicalize.rtlil and 1_2_yosys.v (sha256 e786e754...32ca), with no
-  absolute path in either. Its ``$12722`` matches r09's name, so the netlist differs
-  from r09's only in that string and in the src attributes.
+* Synthesis of f3179ca in the working checkout and in a fresh clone in another
+  folder gave byte-identical 1_1_yosys_canonicalize.rtlil and 1_2_yosys.v (sha256
+  e786e754...32ca), with no absolute path in either. Its ``$12722`` matches r09's
+  name, so the netlist differs from r09's only in that string and in the src
+  attributes.
 * A first clean clone of f3179ca (build from an empty folder, 73 minutes to the
   views) gave LEF, the three Liberty views and the lane pin table byte-identical to
   r09's committed ones; the SDC views differed only in line 2. Those three files
