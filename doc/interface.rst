@@ -176,8 +176,8 @@ values are those after ``host_rst_n``, except where the domain column names anot
      - PARAMS
      - R
      - host
-     - [3:0] ``AGGRESSORS``
-     - 7
+     - [3:0] ``AGGRESSORS``, [11:8] LAYOUT_REVISION (layout revision table)
+     - 0x107 from release 1.3, 0x007 before
    * - 0x0002
      - CTRL
      - W
@@ -246,6 +246,28 @@ values are those after ``host_rst_n``, except where the domain column names anot
      -
 
 SLOT_k exists for k from 0 to A - 1. Addresses 0x0010 + A to 0x001F are unmapped.
+
+Layout revision
+~~~~~~~~~~~~~~~
+
+ID reads the same on every layout, so the host tells layouts apart by
+PARAMS.LAYOUT_REVISION. The field is 0 on every layout up to release 1.2, where bits
+[11:8] were reserved, so it does not tell layouts 1.0 to 1.2 apart. It is 1 from
+release 1.3 on. Every later release whose layout changes the logic, or is otherwise
+a new layout that a host must tell apart, raises it by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - LAYOUT_REVISION
+     - PARAMS
+   * - 1.0, 1.0.1, 1.1, 1.2
+     - 0
+     - 0x00000007
+   * - 1.3
+     - 1
+     - 0x00000107
 
 Status
 ~~~~~~
