@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts grt route final eco eco-edits eco-source signoff own-checks picture outline ci-own test-pulse-rtl test-own-checks ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco spare metal-source metal-synth eco-edits eco-source signoff own-checks picture outline ci-own test-pulse-rtl test-own-checks ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
@@ -139,7 +139,8 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 # changed and the gates that they need.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/eco
 ECO_SOURCE = $(WORK_HOME)/eco_source
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+# Release 1.1 and 1.2 take the DR-21 patch alone; release 1.3 has a list of its own.
+ECO_PATCHES = eco/dr21_controller_reset.patch
 ECO_LIBERTY = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   $(foreach vt,L SL R,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))) \
@@ -188,17 +189,63 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha $(START_SIGNOFF)/parasitics/SS.spe
 	ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# the layout that is handed over: the functional ECO (VARIANT=eco, signoff/kluang_xce_eco.toml,
-# release 1.1), or its start, the flow's own layout (VARIANT=base, signoff/kluang_xce.toml,
-# release 1.0.1)
-VARIANT ?= eco
-FINAL_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/$(VARIANT)
-FINAL_STAGE = $(if $(filter eco,$(VARIANT)),eco,final)
-SIGNOFF_NAME = $(if $(filter eco,$(VARIANT)),kluang_xce_eco,kluang_xce)
-SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
-OWN_RTL = $(if $(filter eco,$(VARIANT)),$(ECO_SOURCE)/rtl,$(CURDIR)/rtl)
+# spare cells
+# flow/spares.tcl places the spare groups into the routed ECO layout and routes their
+# tie nets, then the final reports and GDS of the spare variant.
+SPARE_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/spare
 
-# hand-off views of that layout (views.mk, sdc_views.mk)
+$(STAMPS)/spare.sha: $(ECO_RESULTS)/6_final.odb FORCE
+	$(call stamp,final,$(STAMPS)/eco.sha flow/spares.tcl)
+
+spare: $(SPARE_RESULTS)/6_final.odb
+$(SPARE_RESULTS)/6_final.odb: $(STAMPS)/spare.sha
+	mkdir -p $(SPARE_RESULTS)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.sdc $(ECO_RESULTS)/clock_period.txt $(SPARE_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=spares
+	$(ORFS) FLOW_VARIANT=spare do-6_report do-gds
+
+# metal-only ECO (release 1.3)
+# Release 1.3 takes the DR-21 patch and its own on a source copy of its own, so that
+# 1.1 and 1.2 still rebuild as released. Its synthesized netlist is compared with
+# 1.1's (1.2 added only spares), and the change is made on 1.2's spare cells.
+METAL_PATCHES = $(ECO_PATCHES) eco/dr24_layout_revision.patch
+METAL_SOURCE = $(WORK_HOME)/metal_source
+METAL_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/metal
+
+$(STAMPS)/metal_source.sha: FORCE
+	$(call stamp,synthesis,$(METAL_PATCHES) $(sort $(shell find rtl tb model -type f)) design.json scripts/eco/design_json.py)
+
+$(METAL_SOURCE)/design.json: $(STAMPS)/metal_source.sha
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	cp -r rtl tb model design.json $(METAL_SOURCE)/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SOURCE) < $$patch || exit 1; done
+	python3 scripts/eco/design_json.py design.json $(patsubst $(CURDIR)/%,%,$(METAL_SOURCE)) $(WORK_HOME)/metal_design.json
+
+$(STAMPS)/metal_netlist.sha: $(METAL_SOURCE)/design.json FORCE
+	$(call stamp,synthesis,$(STAMPS)/metal_source.sha flow/synth.tcl flow/dont_use)
+
+$(METAL_RESULTS)/1_2_yosys.v: $(STAMPS)/metal_netlist.sha | $(WORK_HOME)/flow.sdc
+	cd $(METAL_SOURCE) && $(ORFS) FLOW_VARIANT=metal do-yosys-canonicalize do-yosys
+
+metal-source: $(METAL_SOURCE)/design.json
+metal-synth: $(METAL_RESULTS)/1_2_yosys.v
+
+# the layout that is handed over: release 1.2, the ECO layout with spare cells
+# (VARIANT=spare, signoff/kluang_xce_spare.toml), release 1.1, the functional ECO
+# (VARIANT=eco, signoff/kluang_xce_eco.toml), or release 1.0.1, the flow's own layout
+# (VARIANT=base, signoff/kluang_xce.toml)
+VARIANT ?= spare
+FINAL_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/$(VARIANT)
+FINAL_STAGE = $(if $(filter base,$(VARIANT)),final,$(VARIANT))
+SIGNOFF_NAME = $(if $(filter base,$(VARIANT)),kluang_xce,kluang_xce_$(VARIANT))
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
+OWN_RTL = $(if $(filter base,$(VARIANT)),$(CURDIR)/rtl,$(ECO_SOURCE)/rtl)
+
+# hand-off views of that layout (views.mk, sdc_views.mk), built in a folder of the
+# variant's own; views/ holds the committed views of the release handed over
+VIEWS_OUT = $(WORK_HOME)/views/$(VARIANT)
+HANDOFF_WORK = $(WORK_HOME)/handoff_sdc/$(VARIANT)
 include views.mk sdc_views.mk
 
 # sign-off: the whole run on the final layout beside the project's own checks
@@ -215,8 +262,8 @@ signoff: $(FINAL_STAGE)
 	tail -1 $(WORK_HOME)/signoff.log; cat $(WORK_HOME)/own-checks.log; \
 	test $$signoff -eq 0 -a $$own -eq 0
 
-own-checks: $(if $(filter eco,$(VARIANT)),$(ECO_SOURCE)/design.json)
-	OWN_RTL=$(OWN_RTL) scripts/own_checks.sh $(FINAL_RESULTS) $(WORK_HOME)/own
+own-checks: $(if $(filter base,$(VARIANT)),,$(ECO_SOURCE)/design.json)
+	OWN_RTL=$(OWN_RTL) SPARE_CHECK=$(if $(filter spare,$(VARIANT)),1,0) scripts/own_checks.sh $(FINAL_RESULTS) $(WORK_HOME)/own/$(VARIANT)
 
 # layout picture of the final database, coloured by unit
 picture: $(FINAL_RESULTS)/6_final.odb

@@ -390,6 +390,97 @@ The macro's M4 pins lie at 0.144 um steps from 0.060 um and the M4 tracks at
 position on the north edge lies on that grid. Fourteen macros of 8.36 um need 117 um,
 and with eight channels of at least 6 um the row fits in the 180 um die.
 
+Spare cells
+-----------
+
+From release 1.2 the layout carries groups of spare cells, so that a logic fix after
+tape-out can be made in metal alone, by rewiring gates that are already on the base
+layers. The spares are placed into the routed 1.1 layout by ``flow/spares.tcl`` with
+every other cell locked, and ``scripts/spare_check.tcl`` checks them on every final
+layout.
+
+Each group holds one cell of each type below, all LVT (no SLVT, so a spare never
+changes the block's Vt mix):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Used for
+   * - nand2
+     - NAND2x1
+     - decode terms, gating an enable or a status bit
+   * - nor2
+     - NOR2x1
+     - decode terms, clearing a bit under a condition
+   * - inv
+     - INVx2
+     - polarity fixes, and with nand2 or nor2 an AND or OR
+   * - buf
+     - BUFx6f
+     - driving a moved or added net of up to 50 um, or splitting a load
+   * - aoi21
+     - AOI21x1
+     - a 2:1 select or a masked update in one cell
+   * - oai21
+     - OAI21x1
+     - the same in the other polarity
+   * - dff
+     - DFFHQNx1
+     - one register bit (a status flag, a configuration bit, a pipeline stage)
+   * - tielo
+     - TIELOx1
+     - holds every input of the group low
+   * - tiehi
+     - TIEHIx1
+     - a spare constant 1 for a fix
+
+An unused spare has every input on its group's tie net (``spare_tie_r<row>_c<col>``,
+driven by the group's TIELO), its output open and dont_touch set, so no repair or
+resizer step takes it. The inputs are tied before dont_touch is set, since OpenDB
+refuses to connect a pin of a dont_touch instance. Cells are named
+``spare_<type>_r<row>_c<col>`` after their grid point.
+
+The spare flop is a plain DFFHQNx1, not a scan flop, so it is not counted as a scan
+flop left off the chains. With its clock tied it would be an unclocked register with
+an unconstrained D pin, which sign-off's timing rejects, so its CLK is connected to
+the leaf net of the nearest scan flop, on its own region's tree, and its D to the tie
+net. [frozen] clock_tree lists the spare flops as its only exception. A fix that needs
+a register takes the spare flop of the nearest group together with its clock; if it
+needs a clock other than that leaf's, its CLK is moved to a leaf of that domain nearby.
+
+The grid covers all of the standard-cell area:
+
+* Below the SRAM row, 9 columns and 5 rows (rows r0 to r4), spread evenly from 4 um
+  inside the core's west, east and south edges to 4 um below the SRAM row. The
+  points are about 21 um apart in x and 19 um in y, and cover the lane and fe
+  region in the south, the FIFO and the crossbar in the middle, and proc and the
+  bank logic below the SRAMs.
+* In the SRAM row, a column of three groups (rows r5 to r7, columns c0 to c7) in each
+  of the eight channels beside and between the SRAM pairs, where the bank registers
+  and the SRAM pins are.
+
+That gives 69 groups of 9 cells, 621 cells in all, placed at the nearest free legal
+sites to their grid points. Every register of the block must lie within 30 um
+(Manhattan, cell centre to cell centre) of an unused spare of each type, and this
+must still hold when any one group has been used up, so the check measures each
+register against the nearest unused spare of each type in a group other than the one
+nearest to it. The bound keeps a fix's new wires short: 30 um of signal wire is about
+1 kohm and 5 fF in the flow's estimate (M2 to M3), a load that an x1 spare drives in
+about the delay of one more gate at SS, and short wires can be routed on the lower
+metal layers, which keeps the number of changed masks down.
+
+The spares add about 68 um2 of cell area to 7,167 um2, about 1.2% of the cells,
+and about 0.8 uW of leakage at TT (7 uW at SS), estimated from the cells' Liberty
+leakage in the tied-low state.
+
+Fixes are most likely in the register port's address decode and read-data select,
+in the status bits and counters, and in the configuration registers and their
+copies into fe and proc. Those lie in the west (host registers and readout), in the
+middle band (configuration copies and the FIFO) and in the channels of the SRAM row
+(bank control); every one of them has groups within the bound.
+
 Power
 -----
 

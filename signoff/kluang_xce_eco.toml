@@ -37,21 +37,3 @@ reason = "DR-21: the fe and proc clock controllers' func_enable, func_closed and
 [[rebuilt]]
 committed = "eco/dr21_controller_reset.edits.txt"
 built = "build/$work/results/asap7/kluang_xce/eco/eco_edits.txt"
-
-# hand-off views: the committed copies in views/ equal the ones make views builds from
-# the final layout
-[[rebuilt]]
-committed = "views/kluang_xce.lef"
-built = "build/$work/views/kluang_xce.lef"
-
-[[rebuilt]]
-committed = "views/kluang_xce_*.lib"
-built = "build/$work/views/kluang_xce_*.lib"
-
-[[rebuilt]]
-committed = "views/kluang_xce_lane_pins.csv"
-built = "build/$work/views/kluang_xce_lane_pins.csv"
-
-[[rebuilt]]
-committed = "views/kluang_xce_*.sdc"
-built = "build/$work/views/kluang_xce_*.sdc"

@@ -1,0 +1,43 @@
+include = ["signoff/kluang_xce.limits.toml", "signoff/kluang_xce_common.toml"]
+
+# Release 1.2: the release 1.1 layout (signoff/kluang_xce_eco.toml) with spare cells
+# for metal-only fixes, placed and tied by flow/spares.tcl. The logic is that of 1.1.
+design = "build/$work/eco_design.json"
+
+[vars]
+work = "kluang_xce"
+
+[files]
+synth = "build/$work/results/asap7/kluang_xce/eco/1_2_yosys.v"
+odb = "build/$work/results/asap7/kluang_xce/spare/6_final.odb"
+gds = "build/$work/results/asap7/kluang_xce/spare/6_final.gds"
+
+[frozen]
+start = "build/$work/results/asap7/kluang_xce/eco/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
+
+# hand-off views: the committed copies in views/ equal the ones make views builds from
+# the final layout (those of release 1.1 and 1.0.1 stand at their release commits)
+[[rebuilt]]
+committed = "views/kluang_xce.lef"
+built = "build/$work/views/spare/kluang_xce.lef"
+
+[[rebuilt]]
+committed = "views/kluang_xce_func_*.lib"
+built = "build/$work/views/spare/kluang_xce_func_*.lib"
+
+[[rebuilt]]
+committed = "views/kluang_xce_shift_*.lib"
+built = "build/$work/views/spare/kluang_xce_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/kluang_xce_capture_*.lib"
+built = "build/$work/views/spare/kluang_xce_capture_*.lib"
+
+[[rebuilt]]
+committed = "views/kluang_xce_lane_pins.csv"
+built = "build/$work/views/spare/kluang_xce_lane_pins.csv"
+
+[[rebuilt]]
+committed = "views/kluang_xce_*.sdc"
+built = "build/$work/views/spare/kluang_xce_*.sdc"

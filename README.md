@@ -85,6 +85,12 @@ drop and the gate-level failure from a random start.
 
 Open or not done:
 
+* Release 1.2 (spare cells for metal-only fixes) is not signed off yet. The plan is in
+  doc/plan.rst (section Spare cells), the stage is flow/spares.tcl (`make spare`), and
+  signoff/kluang_xce_spare.toml signs it off with [frozen] against 1.1's database.
+  `make signoff` now builds and signs off the spare layout (VARIANT=spare);
+  `VARIANT=eco` and `VARIANT=base` sign off 1.1 and 1.0.1. views/ still holds 1.1's
+  views, and the spare check (scripts/spare_check.tcl) is not yet among the own checks.
 * The ECO routes every net again from the global routes, so sign-off counts 23,432
   nets whose wires differ from 1.0.1's, where the aim was to route only the 26 nets
   whose pins changed. Five tries that routed only those nets, or those and their
