@@ -298,6 +298,7 @@ test-own-checks:
 	RESET_BUILD=$(WORK_HOME)/own/reset_cases tests/cases/reset/run.sh $(FINAL_RESULTS)/6_final.v
 	DATABASE=$(FINAL_RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/cell_mix.tcl
 	tests/cases/cell_mix/run.sh $(FINAL_RESULTS)/6_final.odb
+	$(if $(filter spare,$(VARIANT)),SPARE_BUILD=$(WORK_HOME)/own/spare_cases tests/cases/spares/run.sh $(FINAL_RESULTS)/6_final.odb)
 
 # floorplan and scan targets on the placed design
 # The check reads what the flow left and fails on anything missing, so it

@@ -48,6 +48,11 @@ done
 run_check cell_mix 10 env DATABASE="$database" openroad -exit -no_init -threads 2 scripts/cell_mix.tcl
 run_check outline 10 env DATABASE="$base/2_floorplan.odb" openroad -exit -no_init -threads 2 scripts/outline.tcl
 
+# spare cells, on a layout that carries them (SPARE_CHECK=1)
+if [ "${SPARE_CHECK:-0}" = 1 ]; then
+  run_check spare_check 20 env DATABASE="$database" openroad -exit -no_init -threads 2 scripts/spare_check.tcl
+fi
+
 # simulations
 run_check pulse_rtl 30 env PULSE_BUILD="$out/pulse_rtl" scripts/pulse_check.sh --rtl --controller "$rtl/clock_controller.v"
 run_check pulse_netlist 60 env PULSE_BUILD="$out/pulse_netlist" scripts/pulse_check.sh --netlist "$netlist"
