@@ -446,7 +446,8 @@ The spare flop is a plain DFFHQNx1, not a scan flop, so it is not counted as a s
 flop left off the chains. With its clock tied it would be an unclocked register with
 an unconstrained D pin, which sign-off's timing rejects, so its CLK is connected to
 the leaf net of the nearest scan flop, on its own region's tree, and its D to the tie
-net. [frozen] clock_tree lists the spare flops as its only exception. A fix that needs
+net. [frozen] clock_tree and logic list the spare flops (``spare_dff_*``) as their
+only exception, because each joins the tree's sinks and the registers. A fix that needs
 a register takes the spare flop of the nearest group together with its clock; if it
 needs a clock other than that leaf's, its CLK is moved to a leaf of that domain nearby.
 
@@ -465,11 +466,15 @@ That gives 69 groups of 9 cells, 621 cells in all, placed at the nearest free le
 sites to their grid points. Every register of the block must lie within 30 um
 (Manhattan, cell centre to cell centre) of an unused spare of each type, and this
 must still hold when any one group has been used up, so the check measures each
-register against the nearest unused spare of each type in a group other than the one
-nearest to it. The bound keeps a fix's new wires short: 30 um of signal wire is about
+register against the nearest unused spare of each type outside the group that holds
+its nearest one, that is, the second nearest. The bound keeps a fix's new wires short: 30 um of signal wire is about
 1 kohm and 5 fF in the flow's estimate (M2 to M3), a load that an x1 spare drives in
 about the delay of one more gate at SS, and short wires can be routed on the lower
 metal layers, which keeps the number of changed masks down.
+On the 1.2 layout (run r14) the worst register lies 24.54 um from such a spare (nor2
+and inv, at lane port registers on the south edge). The bound is not kept when
+several groups along one edge are used up: with the TIEHI of three south-row groups
+taken, one register stood 33.6 um from the next.
 
 The spares add about 68 um2 of cell area to 7,167 um2, about 1.2% of the cells,
 and about 0.8 uW of leakage at TT (7 uW at SS), estimated from the cells' Liberty
