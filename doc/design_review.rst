@@ -211,3 +211,72 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        unchanged.
      - scripts/reset_start.sh, which first ran against three cycles and found it
        (run r10 record)
+   * - DR-24
+     - ID and PARAMS read the same on 1.0, 1.0.1, 1.1 and 1.2, so neither the host
+       software nor the test program can tell which layout it talks to, for instance
+       whether DR-21's fix is there.
+     - minor
+     - PARAMS[11:8] holds LAYOUT_REVISION, 1 from release 1.3 on
+       (eco/dr24_layout_revision.patch, on release 1.3's own copy of the sources),
+       carried into 1.2's layout as a metal-only ECO on its spare cells. Layouts 1.0
+       to 1.2 read 0 and still can't be told apart by the field.
+     - scripts/revision_check.sh through tests/cases/revision: fails on 1.1's final
+       netlist and passes on the patched RTL; fails on 1.2's final netlist (run r14).
+       Open: the run on 1.3's final netlist and 1.3's sign-off.
+
+The spare-cell and metal-only ECO plans of releases 1.2 and 1.3 were read against the
+sign-off command's ECO rules and the project's Makefile and configurations. SR-1 to
+SR-5 came from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - make applied every patch in eco/ to the one source copy that 1.1 is built
+       from, so a revision patch there would change 1.1 and 1.2 too, break 1.1's
+       committed edit list, and leave no release on which the new test can fail.
+     - serious
+     - 1.1 and 1.2 take the DR-21 patch alone (ECO_PATCHES). Release 1.3 has its own
+       patch list, source copy, design description and flow variant (METAL_*), and
+       its cone comparison runs against 1.1's synthesized netlist.
+     - CI's eco-edits-committed step on every landing; release 1.3's runs (open)
+   * - SR-2
+     - A spare flop with its clock tied is an unclocked register with an
+       unconstrained D pin, which sign-off's timing rejects, and a scan flop as a
+       spare counts as off the chains.
+     - serious
+     - The spare flop is a plain DFFHQNx1 on the clock net of the nearest scan flop,
+       D tied low.
+     - One group through ``signoff run --only timing`` and the full sign-off of 1.2
+       (run r14)
+   * - SR-3
+     - One committed views folder can match only one layout, since the SDC views
+       name their layout's netlist hash, so signing off 1.1 after 1.2's views are
+       committed would fail its views items.
+     - serious
+     - views/ holds the views of the release handed over. The configurations of
+       superseded releases have no views items, and their views stand at their
+       release commits.
+     - Sign-off of 1.2 with its views items (run r14); 1.1's configuration without
+       them (run r14)
+   * - SR-4
+     - OpenDB refuses to connect a pin of a dont_touch instance, and a route through
+       DEF drops dont_touch.
+     - serious
+     - Spare inputs are tied before dont_touch is set. In 1.3 it is cleared only on
+       the spares taken and set again by name pattern after any DEF round trip.
+     - The spare check on 1.2 (run r14); on 1.3 (open)
+   * - SR-5
+     - A bound of "every register within reach of a complete group" fails as soon
+       as a fix takes gates from one group.
+     - serious
+     - The spare check measures, per type, each register's distance to the nearest
+       unused spare outside the group nearest to it, so the bound holds with any one
+       group used up.
+     - The spare check on 1.2 (run r14); on 1.3 (open)

@@ -9,13 +9,13 @@ read by the host over a 125 MHz register port. It is a hard block of 183.24 x
 122.16 um in ASAP7, signed off flat at 941 ps (SS, 0.63 V, 100 C) in three modes
 (func, shift, capture).
 
-The layout handed over is release 1.1, run r12: the routed layout of release 1.0.1
-with a functional ECO that gives the fe and proc clock controllers a reset (design
-review DR-21), built from commit 95fdc78 and signed off with SIGNOFF PASS (every
-check passed, none open, [frozen] against the 1.0.1 layout), and again from a clean
-checkout with ``--release`` (run r13, with the same GDS, netlist and SPEF). Figures
-here come from r12 and name the check that made them. The points still open that
-concern the top are listed at the end.
+The layout handed over is release 1.2, run r14: release 1.1's routed layout (run
+r12, the functional ECO that gives the fe and proc clock controllers a reset, design
+review DR-21) with 69 groups of spare cells for metal-only fixes, signed off with
+SIGNOFF PASS (every check passed, none open, [frozen] and equiv against 1.1). The
+spares leave 1.1's cells, pins and logic as they were, but every net was routed
+again. Figures here come from r12 unless they name r14, and r14's record compares
+the two. The points still open that concern the top are listed at the end.
 
 Hand-off views
 --------------
@@ -24,9 +24,10 @@ Hand-off views
 ``build/kluang_xce/views``. It runs no flow stage and stops if the final layout is
 missing. ``make views-update`` runs it and then copies the small views into
 ``views/``, where they are committed. Sign-off's rebuilt check holds every
-committed copy to the build, and on r12 all eight matched.
+committed copy to the build, and on r14 all eight matched. views/ holds the views of
+the release handed over. Those of 1.1 and 1.0.1 stand at their release commits.
 
-.. list-table:: Views of r12
+.. list-table:: Views of r14
    :header-rows: 1
 
    * - View
@@ -39,11 +40,10 @@ committed copy to the build, and on r12 all eight matched.
      - ``views/kluang_xce.lef``
      - Outline, signal pins on their layers and edges, routing obstructions on M1
        to M7, VDD and VSS pins on M9
-   * - Liberty, SS, TT and FF
-     - ``views/kluang_xce_ss.lib``, ``views/kluang_xce_tt.lib``,
-       ``views/kluang_xce_ff.lib``
-     - Func-mode timing model of the routed block with its extracted parasitics,
-       one session per corner
+   * - Liberty, func, shift and capture at SS, TT and FF
+     - ``views/kluang_xce_<mode>_<corner>.lib``, nine files
+     - Timing model of the routed block in one mode at one corner (see Timing
+       models)
    * - SPEF, SS, TT and FF
      - ``kluang_xce_ss.spef``, ``kluang_xce_tt.spef``, ``kluang_xce_ff.spef``
      - One extraction of the routed block, written once for each corner because
@@ -659,6 +659,23 @@ until the eighth edge and ``acq_done`` until the sixth.
 The register port accepts no transfer to logic that is in reset. ``host_ack`` stays
 low until that reset has ended on both sides of every crossing the request uses.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 69 groups of spare cells for metal-only fixes
+(the specification's section Spare cells). Each group holds one NAND2x1, NOR2x1,
+INVx2, BUFx6f, AOI21x1, OAI21x1, DFFHQNx1, TIELOx1 and TIEHIx1, all LVT, named
+``spare_<type>_r<row>_c<col>`` after its grid point (for example
+``spare_nand2_r2_c4``). Every input of a group is on its tie net
+``spare_tie_r<row>_c<col>``, driven by the group's TIELO, and every output is open.
+The spare flop's CLK is on the leaf net of the nearest scan flop, so it is a clocked
+register with a constant D and not on a scan chain.
+
+The spares are in the netlist, the LEF's obstructions, the SPEF and the GDS. Their
+outputs have no load, so the top's flow must keep them: no removal of unloaded cells
+and no buffering or sizing inside the block. They carry dont_touch in the block's
+database only, since the netlist carries no such attribute.
+
 SRAM model
 ----------
 
@@ -676,12 +693,11 @@ and other write behaviour, so the top's simulations must compile the project's m
 Open points
 -----------
 
-These points remain open at r12 and concern the top.
+These points remain open at r14 and concern the top.
 
-* The Liberty views model func mode only, and one extraction stands for SS, TT and
-  FF because the platform has a single rule set, so only the cell delays differ
-  between the corners. Shift and capture timing of the block at the top needs the
-  netlist, the SPEF and that mode's SDC view.
+* One extraction stands for SS, TT and FF because the platform has a single rule
+  set, so only the cell delays differ between the corners, in the SPEF views and in
+  the timing models alike.
 * Mutant 109 of sign-off's mutant check (a redundant SRAM read in slot 6) survives.
   It changes the SRAM read activity only, with no effect on any register, status
   word, bin or port, so it does not concern the top's simulations.

@@ -31,3 +31,19 @@ kluang_xce_eco,setup_slack_ns,0.021724
 kluang_xce_eco,synth_cells,46100
 kluang_xce_eco,timed_endpoints,51333
 kluang_xce_eco,wire_length_um,302418
+kluang_xce_spare,bench_edges_per_kcycle,1000
+kluang_xce_spare,bench_traffic_end_ns,11496
+kluang_xce_spare,bench_traffic_start_ns,2069
+kluang_xce_spare,cell_area_um2,7235.53
+kluang_xce_spare,core_area_um2,20806.1
+kluang_xce_spare,die_area_um2,22384.6
+kluang_xce_spare,excepted_endpoints,1932
+kluang_xce_spare,exceptions,24
+kluang_xce_spare,hold_slack_ns,0.000696
+kluang_xce_spare,max_delays_ns,18.941
+kluang_xce_spare,period_ns,0.941
+kluang_xce_spare,power_mw,164.729
+kluang_xce_spare,setup_slack_ns,0.024778
+kluang_xce_spare,synth_cells,46100
+kluang_xce_spare,timed_endpoints,51333
+kluang_xce_spare,wire_length_um,303121

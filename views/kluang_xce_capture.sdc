@@ -1,5 +1,5 @@
 # kluang_xce capture mode, written by scripts/handoff_sdc/write_views.py from constraints/capture.sdc
-# on the layout whose netlist 6_final.v has sha256 beb1cf7473c26bbf4d50c156fa85b93fd76f8b7cc374bff9a6cc60075741f0ad
+# on the layout whose netlist 6_final.v has sha256 21a259d99a9711be762550b0f4354d44c6c9ca7685dae009c0f0b2f5116e52f0
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
@@ -133,33 +133,33 @@ set_case_analysis 0 [get_pins {u_host_clock.u_func_gate.u_icg/ENA}]
 
 # fe_clk: lane bus
 # Budgets on fe_clk count from the register clock pin nearest the mean fe_clk arrival at every
-# corner of this layout (229.0 ps at SS, 172.8 ps at TT and 141.2 ps at FF), within 0.05 ps.
-set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[222]$_DFF_P_/CLK}] -max 612 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[222]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[222]$_DFF_P_/CLK}] -max 612 [get_ports {lane_lock[*]}]
-set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[222]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
+# corner of this layout (229.2 ps at SS, 173.0 ps at TT and 141.4 ps at FF), within 0.08 ps.
+set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_tie[61]$_DFF_P_/CLK}] -max 612 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_tie[61]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_tie[61]$_DFF_P_/CLK}] -max 612 [get_ports {lane_lock[*]}]
+set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_tie[61]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
 
 # proc_clk: acquisition pins
 # Budgets on proc_clk count from the register clock pin nearest the mean proc_clk arrival at every
-# corner of this layout (246.0 ps at SS, 184.6 ps at TT and 150.4 ps at FF), within 0.23 ps.
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.oldest_word[56]$_DFF_P_/CLK}] -max 425 [get_ports {acq_arm acq_stop}]
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.oldest_word[56]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.oldest_word[56]$_DFF_P_/CLK}] -max 425 [get_ports acq_done]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.oldest_word[56]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
+# corner of this layout (246.2 ps at SS, 184.9 ps at TT and 150.7 ps at FF), within 0.22 ps.
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.oldest_word[60]$_DFF_P_/CLK}] -max 425 [get_ports {acq_arm acq_stop}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.oldest_word[60]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.oldest_word[60]$_DFF_P_/CLK}] -max 425 [get_ports acq_done]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[1].u_bank_b.oldest_word[60]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
 
 # scan_clk: register port
 # Budgets on scan_clk count from the register clock pin nearest the mean scan_clk arrival at every
-# corner of this layout (330.3 ps at SS, 245.1 ps at TT and 196.7 ps at FF), within 0.05 ps.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
+# corner of this layout (330.4 ps at SS, 245.3 ps at TT and 196.8 ps at FF), within 0.04 ps.
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
 
 # scan_clk: scan ports
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_slot_skew[7]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # analysis
 # Sign-off times the routed clock tree with on-chip variation, so every clock is propagated.

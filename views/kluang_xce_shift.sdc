@@ -1,5 +1,5 @@
 # kluang_xce shift mode, written by scripts/handoff_sdc/write_views.py from constraints/shift.sdc
-# on the layout whose netlist 6_final.v has sha256 beb1cf7473c26bbf4d50c156fa85b93fd76f8b7cc374bff9a6cc60075741f0ad
+# on the layout whose netlist 6_final.v has sha256 21a259d99a9711be762550b0f4354d44c6c9ca7685dae009c0f0b2f5116e52f0
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
@@ -130,29 +130,29 @@ set_case_analysis 0 [get_pins {u_fe_clock.u_func_gate.u_icg/ENA u_proc_clock.u_f
 
 # scan_clk: lane bus
 # Budgets on scan_clk count from the register clock pin nearest the mean scan_clk arrival at every
-# corner of this layout (336.3 ps at SS, 252.3 ps at TT and 205.1 ps at FF), within 0.76 ps.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -max 4000 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -max 4000 [get_ports {lane_lock[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {lane_lock[*]}]
+# corner of this layout (336.3 ps at SS, 252.4 ps at TT and 205.2 ps at FF), within 0.57 ps.
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_lock[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
 
 # scan_clk: acquisition pins
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -max 4000 [get_ports {acq_arm acq_stop}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -max 4000 [get_ports acq_done]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -min 0 [get_ports acq_done]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {acq_arm acq_stop}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports acq_done]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
 
 # scan_clk: register port
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
 
 # scan_clk: scan ports
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -max 4000 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # analysis
 # Sign-off times the routed clock tree with on-chip variation, so every clock is propagated.

@@ -8,7 +8,7 @@ squared per bin in fourteen 128x64 two-port SRAMs on a 1.0625 GHz core clock. Th
 host reads the bins over a 125 MHz register port. The block is signed off flat in
 ASAP7 at 941 ps (SS, 0.63 V, 100 C) in three modes (func, shift, capture).
 
-![layout](runs/r12-layout.png)
+![layout](runs/r14-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the design review in
@@ -19,46 +19,48 @@ The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers i
 
 The RTL in rtl/ is frozen at commit 64c9162, changed since only in commit 0051abb (the
 host reset opens the host clock switch), which a failing gate-level test called for.
-Release 1.1 changes it further only through the patch in eco/, which make applies to
-a copy. The outline was fixed from that synthesis (flow/outline.mk): die 183.24 x
+Releases 1.1 and 1.2 change it further only through the DR-21 patch in eco/, which
+make applies to a copy. The outline was fixed from that synthesis (flow/outline.mk): die 183.24 x
 122.16 um, die_area_um2 22,384.6, core 176.76 x 117.84 um, 50.15% starting
 utilization with every flop at scan area, fourteen SRAMs in one row at y = 86.40 um on
 the 2.16 um grid.
 
 ## Targets and results
 
-Figures are from run r12, the functional ECO of release 1.1 on release 1.0.1's
-layout, built from commit 95fdc78 (`make eco`, then `make signoff VARIANT=eco`) and
-signed off with signoff/kluang_xce_eco.toml ([record](runs/r12-eco-dr21-closed.rst)).
-The release run r13 ([record](runs/r13-release-1.1.rst)), from a clean checkout of
-95fdc78 with an empty build folder, gave SIGNOFF PASS from `make signoff` and from
-`--release`, with the same GDS, netlist and SPEF. Proc figures that
-include SRAM pins or the power of the SRAMs rest on the typical-only SRAM model and
-are estimates.
+Figures are from run r14, release 1.2: release 1.1's routed layout with 621 spare
+cells placed and routed by flow/spares.tcl, built this session from an empty build
+folder with the commits up to the one that adds the r14 record (`make spare`, the
+views, `make own-checks`, then `signoff run signoff/kluang_xce_spare.toml --record`),
+and signed off with [frozen] and equiv against 1.1 ([record](runs/r14-spares.rst)).
+Release 1.1's figures are in [r12](runs/r12-eco-dr21-closed.rst) and
+[r13](runs/r13-release-1.1.rst). The release run of 1.2 from a clean checkout with
+`--release` has not been made yet. Proc figures that include SRAM pins or the power
+of the SRAMs rest on the typical-only SRAM model and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, func, shift and capture at SS, TT and FF | SIGNOFF PASS, 30 checks, none open, [frozen] and equiv against 1.0.1 | r12 |
-| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 51,516 standard cells at AGGRESSORS = 7 (46,100 synthesized) | r12 |
-| Setup at SS, func / shift / capture | met | +21.7 / +631.7 / +21.7 ps | r12 |
-| Hold at SS, TT and FF, every mode | met | +30.8 / +16.6 / +6.6 ps | r12 |
-| Insertion delay, fe / proc, SS | at most 350 ps | 259.6 / 317.0 ps | r12 |
-| Skew, fe / proc, SS and FF | at most 80 ps | 21.4 / 63.7 ps at SS, 17.4 / 57.4 ps at FF | r12 |
-| Clock slew (signoff clocks) | at most 60 ps | 28.2 ps at TT | r12 |
-| Slew, capacitance (signoff electrical) | Liberty and SDC limits | worst slew 273.1 ps, load 13.1 fF at SS (limits 320 ps, 23.0 fF) | r12 |
-| SLVT share | at most 25% of cells | 0.22% | r12 |
-| Starting utilization, die | 50%, 3:2, long edge south | 50.15%, 183.24 x 122.16 um | r12 |
-| Static IR drop | at most 3% per rail | VDD 1.64%, VSS 1.53% | r12 |
-| Signal routing M1 to M7, power M8 and M9 | | no router violation, DRC passes | r12 |
-| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r12 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.7% lines, 99.6% branches; mutants 100% and 95% (control) | r12 |
-| Gate-level simulation | every run on both netlists | all pass from random starts and all ones | r12 |
-| Reset bound at power-on | every domain's outputs at reset by the fifth clock edge | 100 random starts pass: lane_lock by edge 5, acq_done by edge 3 | r12 |
-| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r12 |
-| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,000 to 1,001 flops | r12 |
-| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r12 |
-| Power on the workload | | 164.6 mW (SRAM share an estimate) | r12 |
-| Hand-off SDCs against sign-off | within 1 ps | every mode and corner within 0.61 ps (`make check-views-sdc`) | r12 |
+| Sign-off | SIGNOFF PASS, func, shift and capture at SS, TT and FF | SIGNOFF PASS, 30 checks, none open, [frozen] and equiv against 1.1 | r14 |
+| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 52,137 standard cells at AGGRESSORS = 7, 621 of them spares (46,100 synthesized) | r14 |
+| Setup at SS, func / shift / capture | met | +24.8 / +631.5 / +24.8 ps | r14 |
+| Hold at SS, TT and FF, every mode | met | +33.3 / +20.0 / +0.7 (FF: an SRAM read address pin, an estimate) ps | r14 |
+| Insertion delay, fe / proc, SS | at most 350 ps | 259.6 / 323.4 ps | r14 |
+| Skew, fe / proc, SS and FF | at most 80 ps | 21.4 / 70.5 ps at SS, 17.5 / 64.2 ps at FF | r14 |
+| Clock slew (signoff clocks) | at most 60 ps | 26.3 ps at TT | r14 |
+| Slew, capacitance (signoff electrical) | Liberty and SDC limits | worst slew 268.6 ps, load 13.2 fF at SS (limits 320 ps, 23.0 fF) | r14 |
+| SLVT share | at most 25% of cells | 0.22% | r14 |
+| Starting utilization, die | 50%, 3:2, long edge south | 50.15%, 183.24 x 122.16 um | r14 |
+| Static IR drop | at most 3% per rail | VDD 1.64%, VSS 1.53% | r14 |
+| Signal routing M1 to M7, power M8 and M9 | | no router violation, DRC passes | r14 |
+| Spare cells | every register within 30 um of an unused spare of each type, with any one group used up | 69 groups, 621 cells; worst 24.54 um (scripts/spare_check.tcl) | r14 |
+| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r14 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass; 99.7% lines, 99.6% branches; mutants 100% and 95% (control) | r14 |
+| Gate-level simulation | every run on both netlists | all pass from random starts and all ones | r14 |
+| Reset bound at power-on | every domain's outputs at reset by the fifth clock edge | 100 random starts pass: lane_lock by edge 5, acq_done by edge 3 | r14 |
+| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r14 |
+| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,000 to 1,001 flops | r14 |
+| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r14 |
+| Power on the workload | | 164.7 mW (SRAM share an estimate) | r14 |
+| Hand-off SDCs against sign-off | within 1 ps | not yet run on 1.2's views; within 0.61 ps on 1.1's | r12 |
 
 ## Releases
 
@@ -69,8 +71,18 @@ The repository holds branch main only, so the releases are listed here.
 | 1.0 | 0051abb (run r09) | 43d1cd8 | [r09](runs/r09-third-signoff.rst), [r09 release](runs/r09-release.rst) | SIGNOFF PASS with --release (30 checks), on r09's own build folder | A clean rebuild of 43d1cd8 failed the rebuilt check on the three SDC views: their provenance line hashed the database, the netlist named a net after the checkout's path, and GDS and SPEF carried write dates. Fixed in 1.0.1. |
 | 1.0.1 | f3179ca (run r10; inputs equal to 368b65d's) | 368b65d | [r10](runs/r10-release-1.0.1.rst) | SIGNOFF PASS from a clean checkout of 368b65d with an empty build folder: `make signoff` (30 checks, every own check passing) and `--release` (30 checks) | DR-21 (the fe and proc clock controllers' reset), DR-22 (lane register distance) |
 | 1.1 | 95fdc78 (run r12, the DR-21 ECO on 1.0.1's layout) | 95fdc78 | [r12](runs/r12-eco-dr21-closed.rst), [r13](runs/r13-release-1.1.rst) | SIGNOFF PASS from a clean checkout of 95fdc78 with an empty build folder (run r13): `make signoff` (31 checks, every own check passing) and `signoff run signoff/kluang_xce_eco.toml --release` (31 checks); GDS, netlist and SPEF equal to r12's | DR-22, the items below |
+| 1.2 | the commit that adds the r14 record (run r14, spare cells on 1.1's layout) | same commit | [r14](runs/r14-spares.rst) | SIGNOFF PASS of signoff/kluang_xce_spare.toml in the working checkout on a build folder rebuilt from empty (run r14; every own check passing); the release run from a clean checkout with `--release` is not yet made | DR-22, DR-24 (in 1.3), the items below |
 
 ## What is closed and what is open
+
+Release 1.2 adds 69 groups of spare cells (621 cells) to 1.1's routed layout, so that
+a logic fix after tape-out can be made in metal alone (doc/plan.rst, section Spare
+cells). flow/spares.tcl places them with every start cell locked and routes every net
+again from the global routes; signoff/kluang_xce_spare.toml signs the result off with
+[frozen] against 1.1 (placement, pins, pin order, outline, clock tree and logic kept,
+with the spare flops as the only exception) and equiv against 1.1's netlist: SIGNOFF
+PASS with every own check passing, the spare check included (run r14). 1.1's own
+configuration still signs off its layout, without views items (run r14).
 
 Release 1.1 closes DR-21. The fe and proc clock controllers now open their gates on
 their own reset, and the random-start reset check (scripts/reset_start.sh), which
@@ -85,12 +97,22 @@ drop and the gate-level failure from a random start.
 
 Open or not done:
 
-* Release 1.2 (spare cells for metal-only fixes) is not signed off yet. The plan is in
-  doc/plan.rst (section Spare cells), the stage is flow/spares.tcl (`make spare`), and
-  signoff/kluang_xce_spare.toml signs it off with [frozen] against 1.1's database.
-  `make signoff` now builds and signs off the spare layout (VARIANT=spare);
-  `VARIANT=eco` and `VARIANT=base` sign off 1.1 and 1.0.1. views/ still holds 1.1's
-  views, and the spare check (scripts/spare_check.tcl) is not yet among the own checks.
+* Release 1.2 is signed off in the working checkout (r14) but its release run from a
+  clean checkout with `--release` has not been made.
+* views/ holds 1.2's views. The views of 1.1 and 1.0.1 stand at their release commits
+  (95fdc78 and 368b65d); signoff/kluang_xce_eco.toml and signoff/kluang_xce.toml have
+  no views items, so `VARIANT=eco` and `VARIANT=base` still sign off.
+* The spare bound of 30 um holds with any one group used up (24.54 um worst), but not
+  when several groups along the south edge are used (33.6 um with three TIEHIs of the
+  south row taken).
+* Hold at FF fell from +6.6 ps (1.1) to +0.7 ps (1.2), at slot 6's SRAM read address.
+  The rerouted SRAM clock nets arrive later (proc_clk insertion 317.0 to 323.4 ps at
+  SS, skew 63.7 to 70.5 ps), and the figure rests on the typical-only SRAM model, so
+  it is an estimate with little margin (r14 record).
+* The spare stage, like the DR-21 ECO, routes every net again, so every mask of 1.2
+  is new (the new cells change the base layers in any case).
+* Release 1.3 (DR-24, a metal-only ECO on the spares) is not done: the patch, the
+  revision check and its cases are in (the check fails on 1.2's final netlist, r14).
 * The ECO routes every net again from the global routes, so sign-off counts 23,432
   nets whose wires differ from 1.0.1's, where the aim was to route only the 26 nets
   whose pins changed. Five tries that routed only those nets, or those and their
@@ -104,7 +126,8 @@ Open or not done:
   taken out) survives as well; it gates the scan clock only together with scan_mode,
   where the gate reset is held off, so it can't reach a port (r11 record).
 * The hand-off Liberty models func mode only, from one extraction that stands for
-  every corner (the platform has one rule set).
+  every corner (the platform has one rule set). Models for shift and capture are
+  being written and are not in 1.2's views.
 
 ## Functional ECO
 
@@ -144,7 +167,8 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the whole build to GDS, the functional ECO and the views, then `signoff run signoff/kluang_xce_eco.toml` (every check, three modes, SS, TT and FF, [frozen] against 1.0.1) beside the project's own checks; `VARIANT=base` signs off 1.0.1's layout with signoff/kluang_xce.toml; `RECORD=1` writes runs/signoff.csv |
+| `make signoff` | the whole build to GDS, the functional ECO, the spare cells and the views, then `signoff run signoff/kluang_xce_spare.toml` (every check, three modes, SS, TT and FF, [frozen] against 1.1) beside the project's own checks; `VARIANT=eco` signs off 1.1's layout with signoff/kluang_xce_eco.toml and `VARIANT=base` 1.0.1's with signoff/kluang_xce.toml; `RECORD=1` writes runs/signoff.csv |
+| `make spare` | the spare cells of release 1.2 on the routed 1.1 layout (flow/spares.tcl) as the flow variant spare |
 | `make eco` | the functional ECO of eco/*.patch on the routed 1.0.1 layout (flow/eco.tcl) as the flow variant eco |
 | `make eco-edits` | the patched copy's synthesis and the edits that scripts/eco/cone_diff.py finds, against eco/*.edits.txt |
 | `make views`, `make views-update` | the hand-off views of the final layout; the second copies the small ones into views/ |
@@ -169,6 +193,8 @@ The project's own checks, for what `signoff` does not measure:
 | scripts/reset_xcheck.sh | no control output unknown after reset, Icarus from an all-X start, RTL and netlist | tests/cases/reset |
 | scripts/reset_start.sh | every domain output at its reset value by the fifth edge of its clock port after the reset falls, from 100 random power-on states (Verilator), on a netlist or the RTL | tests/cases/reset_start (the 1.0.1 netlist is its bad input) |
 | scripts/eco/cone_diff.py | the ECO's changed registers and copied gates, by logic | tests/cases/eco |
+| scripts/spare_check.tcl | every spare group present and tied, outputs open, dont_touch set, no SLVT, used spares listed, each register within 30 um of an unused spare of each type with any one group used up | tests/cases/spares |
+| scripts/revision_check.sh | PARAMS.LAYOUT_REVISION on an RTL folder or a final netlist (release 1.3) | tests/cases/revision |
 | scripts/views/check_no_paths.py, scripts/views/fixed_dates.py | no view names the checkout or build folder; GDS and SPEF dates fixed | tests/cases/release |
 
 build/ is a link to a folder outside the checkout, made by hand, so a clean checkout
