@@ -231,6 +231,33 @@ $(METAL_RESULTS)/1_2_yosys.v: $(STAMPS)/metal_netlist.sha | $(WORK_HOME)/flow.sd
 metal-source: $(METAL_SOURCE)/design.json
 metal-synth: $(METAL_RESULTS)/1_2_yosys.v
 
+# scripts/eco/spare_map.py proves which register inputs changed between the 1.2 layout's
+# own netlist and 1.3's synthesized one, and makes each change from pins and spare cells
+# of that layout. The layout's netlist is the one to compare: its gates keep the names of
+# the 1.0.1 synthesis, which 1.1's synthesized netlist gives to other gates. Scan is
+# compared in functional mode, as sign-off's equiv does.
+METAL_EDITS = $(METAL_RESULTS)/metal_edits.tcl
+
+$(METAL_EDITS): $(SPARE_RESULTS)/6_final.odb $(METAL_RESULTS)/1_2_yosys.v scripts/eco/spare_map.py \
+    scripts/eco/cone_diff.py
+	python3 scripts/eco/spare_map.py --old $(SPARE_RESULTS)/6_final.v --new $(METAL_RESULTS)/1_2_yosys.v \
+	  --liberty $(ECO_LIBERTY) --layout $(SPARE_RESULTS)/6_final.odb --hold scan_en=0 scan_mode=0 \
+	  --ignore 'scan_out*' --edits $@.new --report $(METAL_RESULTS)/metal_edits.txt
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The edits on the routed spare layout (flow/metal_eco.tcl), then the final reports and
+# GDS of the metal variant, whose reports name in metal_layers.rpt the layers that changed.
+$(STAMPS)/metal.sha: $(SPARE_RESULTS)/6_final.odb $(METAL_EDITS) FORCE
+	$(call stamp,final,$(STAMPS)/spare.sha flow/metal_eco.tcl $(METAL_EDITS))
+
+.PHONY: metal metal-edits
+metal: $(METAL_RESULTS)/6_final.odb
+metal-edits: $(METAL_EDITS)
+$(METAL_RESULTS)/6_final.odb: $(STAMPS)/metal.sha
+	METAL_EDITS=$(METAL_EDITS) $(ORFS) FLOW_VARIANT=spare run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
+	  RUN_LOG_NAME_STEM=metal_eco
+	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
+
 # the layout that is handed over: release 1.2, the ECO layout with spare cells
 # (VARIANT=spare, signoff/kluang_xce_spare.toml), release 1.1, the functional ECO
 # (VARIANT=eco, signoff/kluang_xce_eco.toml), or release 1.0.1, the flow's own layout

@@ -683,8 +683,8 @@ The only view of ``fakeregfile_128x64`` is the ASAP7 platform's typical one (0.7
 25 C). It serves SS and FF as well, and the constraints derate its delays and its
 setup and hold checks by 10% at both corners. At SS its clock-to-output is 218 ps in
 the view and 240 ps with the derate. Every figure that rests on the SRAM is
-therefore an estimate. That includes timing of the bank paths (r12's worst hold,
-+6.6 ps at FF, ends on an SRAM read address pin), the proc_clk insertion delay and
+therefore an estimate. That includes timing of the bank paths (the worst hold at FF,
++6.6 ps in r12 and +0.7 ps in r14, ends on an SRAM read address pin), the proc_clk insertion delay and
 skew (the latest sinks are SRAM clock pins), the power of the SRAMs and the IR drop,
 which is worst over an SRAM. The kit's behavioural model of the SRAM has other pins
 and other write behaviour, so the top's simulations must compile the project's model

@@ -1,0 +1,27 @@
+module part (clk, a, b, c, d, y, z, w);
+  input clk;
+  input a;
+  input b;
+  input c;
+  input d;
+  output y;
+  output z;
+  output w;
+  wire _1_;
+  wire _2_;
+  wire _3_;
+  wire _4_;
+  wire _5_;
+  wire _6_;
+  wire _7_;
+  NOR2x1_ASAP7_75t_L _20_ (.A(a), .B(c), .Y(_1_));
+  INVx1_ASAP7_75t_L _11_ (.A(_1_), .Y(_2_));
+  DFFHQNx1_ASAP7_75t_L \u_core.flag$_DFF_P_  (.CLK(clk), .D(_2_), .QN(_3_));
+  INVx1_ASAP7_75t_L _12_ (.A(_3_), .Y(y));
+  NOR2x1_ASAP7_75t_L _13_ (.A(c), .B(d), .Y(_4_));
+  DFFHQNx1_ASAP7_75t_L \u_core.idle$_DFF_P_  (.CLK(clk), .D(_4_), .QN(_5_));
+  INVx1_ASAP7_75t_L _14_ (.A(_5_), .Y(z));
+  OR2x2_ASAP7_75t_L _15_ (.A(a), .B(c), .Y(_6_));
+  DFFHQNx1_ASAP7_75t_L \u_core.either$_DFF_P_  (.CLK(clk), .D(_6_), .QN(_7_));
+  INVx1_ASAP7_75t_L _16_ (.A(_7_), .Y(w));
+endmodule
