@@ -112,7 +112,11 @@ Open or not done:
 * The spare stage, like the DR-21 ECO, routes every net again, so every mask of 1.2
   is new (the new cells change the base layers in any case).
 * Release 1.3 (DR-24, a metal-only ECO on the spares) is not done: the patch, the
-  revision check and its cases are in (the check fails on 1.2's final netlist, r14).
+  revision check and its cases are in (the check fails on 1.2's final netlist, r14),
+  and so are the stage's scripts (scripts/eco/spare_map.py, flow/metal_eco.tcl,
+  signoff/kluang_xce_metal.toml, eco/README.rst), tried outside make only.
+  scripts/eco/cone_diff.py, which the DR-21 ECO uses, finds no change for DR-24 (its
+  random signatures miss a one-address decode), so spare_map.py compares by proof.
 * The ECO routes every net again from the global routes, so sign-off counts 23,432
   nets whose wires differ from 1.0.1's, where the aim was to route only the 26 nets
   whose pins changed. Five tries that routed only those nets, or those and their
