@@ -60,7 +60,7 @@ of the SRAMs rest on the typical-only SRAM model and are estimates.
 | Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,000 to 1,001 flops | r14 |
 | Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r14 |
 | Power on the workload | | 164.7 mW (SRAM share an estimate) | r14 |
-| Hand-off SDCs against sign-off | within 1 ps | not yet run on 1.2's views; within 0.61 ps on 1.1's | r12 |
+| Hand-off SDCs against sign-off | within 1 ps | every mode and corner within 0.47 ps, every endpoint within 0.861 ps (`make check-views-sdc`) | r14 |
 
 ## Releases
 
