@@ -40,10 +40,11 @@ the release handed over. Those of 1.1 and 1.0.1 stand at their release commits.
      - ``views/kluang_xce.lef``
      - Outline, signal pins on their layers and edges, routing obstructions on M1
        to M7, VDD and VSS pins on M9
-   * - Liberty, func, shift and capture at SS, TT and FF
-     - ``views/kluang_xce_<mode>_<corner>.lib``, nine files
-     - Timing model of the routed block in one mode at one corner (see Timing
-       models)
+   * - Liberty, SS, TT and FF
+     - ``views/kluang_xce_ss.lib``, ``views/kluang_xce_tt.lib``,
+       ``views/kluang_xce_ff.lib``
+     - Func-mode timing model of the routed block with its extracted parasitics,
+       one session per corner
    * - SPEF, SS, TT and FF
      - ``kluang_xce_ss.spef``, ``kluang_xce_tt.spef``, ``kluang_xce_ff.spef``
      - One extraction of the routed block, written once for each corner because
@@ -695,9 +696,10 @@ Open points
 
 These points remain open at r14 and concern the top.
 
-* One extraction stands for SS, TT and FF because the platform has a single rule
-  set, so only the cell delays differ between the corners, in the SPEF views and in
-  the timing models alike.
+* The Liberty views model func mode only, and one extraction stands for SS, TT and
+  FF because the platform has a single rule set, so only the cell delays differ
+  between the corners. Shift and capture timing of the block at the top needs the
+  netlist, the SPEF and that mode's SDC view.
 * Mutant 109 of sign-off's mutant check (a redundant SRAM read in slot 6) survives.
   It changes the SRAM read activity only, with no effect on any register, status
   word, bin or port, so it does not concern the top's simulations.
