@@ -3,14 +3,14 @@
 VIEWS_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 views_default_goal := $(.DEFAULT_GOAL)
 VIEWS_OUT ?= $(WORK_HOME)/views
-VIEWS_MODE ?= func
 VIEWS_SCRIPTS = $(VIEWS_ROOT)/scripts/views
 VIEWS_DATABASE = $(FINAL_RESULTS)/6_final.odb
 VIEWS_NETLIST = $(FINAL_RESULTS)/6_final.v
 VIEWS_INPUTS = $(VIEWS_DATABASE) $(VIEWS_NETLIST) $(FINAL_RESULTS)/6_final.gds
+VIEWS_MODES = func shift capture
 VIEWS_CORNERS = ss tt ff
-VIEWS_COMMITTED = kluang_xce.lef $(VIEWS_CORNERS:%=kluang_xce_%.lib) kluang_xce_lane_pins.csv \
-  $(addsuffix .sdc,$(addprefix kluang_xce_,func shift capture))
+VIEWS_MODELS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=kluang_xce_$(mode)_%.lib))
+VIEWS_COMMITTED = kluang_xce.lef $(VIEWS_MODELS) kluang_xce_lane_pins.csv $(VIEWS_MODES:%=kluang_xce_%.sdc)
 # Every file handed over; none may name the checkout or the build folder.
 VIEWS_RELEASED = kluang_xce.gds kluang_xce.lef kluang_xce.v kluang_xce_scan_chains.rpt \
   $(VIEWS_CORNERS:%=kluang_xce_%.spef) $(VIEWS_COMMITTED)
@@ -20,14 +20,14 @@ VIEWS_SESSION = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 views_run = $(VIEWS_SESSION) $(VIEWS_SCRIPTS)/$(2) > $(VIEWS_OUT)/$(1).log 2>&1 || \
   { tail -20 $(VIEWS_OUT)/$(1).log; echo "views: $(2) failed, log in $(VIEWS_OUT)/$(1).log"; exit 1; }
 
-.PHONY: views views-update test-views views-force
+.PHONY: views views-update test-views check-views-lib test-views-lib views-force
 views-force:
 
 views: views-sdc \
   $(VIEWS_OUT)/kluang_xce.gds.sha256 \
   $(VIEWS_OUT)/kluang_xce.lef \
   $(VIEWS_CORNERS:%=$(VIEWS_OUT)/kluang_xce_%.spef) \
-  $(VIEWS_CORNERS:%=$(VIEWS_OUT)/kluang_xce_%.lib) \
+  $(addprefix $(VIEWS_OUT)/,$(VIEWS_MODELS)) \
   $(VIEWS_OUT)/kluang_xce.v \
   $(VIEWS_OUT)/kluang_xce_scan_chains.rpt \
   $(VIEWS_OUT)/kluang_xce_lane_pins.csv
@@ -85,11 +85,14 @@ $(VIEWS_OUT)/kluang_xce_tt.spef: $(VIEWS_OUT)/inputs.sha $(VIEWS_SCRIPTS)/extrac
 $(VIEWS_OUT)/kluang_xce_ss.spef $(VIEWS_OUT)/kluang_xce_ff.spef: $(VIEWS_OUT)/kluang_xce_tt.spef
 	cp $< $@
 
-# Liberty, one openroad session per corner
-$(VIEWS_OUT)/kluang_xce_%.lib: $(VIEWS_OUT)/kluang_xce_%.spef $(VIEWS_SCRIPTS)/timing_model.tcl \
-  $(wildcard $(VIEWS_ROOT)/constraints/*.sdc)
-	DATABASE=$(VIEWS_DATABASE) SPEF=$< CORNER=$$(echo $* | tr a-z A-Z) MODE=$(VIEWS_MODE) LIBERTY=$@.new \
-	  SCRATCH=$(VIEWS_OUT)/timing_model_$* $(call views_run,timing_model_$*,timing_model.tcl)
+# Liberty, one openroad session per mode and corner (kluang_xce_MODE_CORNER.lib)
+$(foreach corner,$(VIEWS_CORNERS),$(eval \
+  $(VIEWS_MODES:%=$(VIEWS_OUT)/kluang_xce_%_$(corner).lib): $(VIEWS_OUT)/kluang_xce_$(corner).spef))
+
+$(VIEWS_OUT)/kluang_xce_%.lib: $(VIEWS_SCRIPTS)/timing_model.tcl $(wildcard $(VIEWS_ROOT)/constraints/*.sdc)
+	DATABASE=$(VIEWS_DATABASE) SPEF=$(filter %.spef,$^) MODE=$(firstword $(subst _, ,$*)) \
+	  CORNER=$(lastword $(subst _, ,$*)) LIBERTY=$@.new SCRATCH=$(VIEWS_OUT)/timing_model_$* \
+	  $(call views_run,timing_model_$*,timing_model.tcl)
 	mv $@.new $@
 
 # lane-bus pin order, checked against the LEF
@@ -106,6 +109,19 @@ views-update: views
 # the checks on their bad inputs
 test-views:
 	$(VIEWS_ROOT)/tests/cases/views/run.sh $(VIEWS_DATABASE)
+
+# The models are timed in a minimal top against the flat layout, with sign-off's own
+# libraries and parasitics, and held to sign-off's port slack (scripts/views/check_lib.py).
+VIEWS_LIB_WORK ?= $(VIEWS_OUT)/check_lib
+VIEWS_LIB_THREADS ?= 4
+
+check-views-lib:
+	python3 $(VIEWS_SCRIPTS)/check_lib.py --models $(VIEWS_OUT) --sdc-views $(VIEWS_OUT) --lef $(VIEWS_OUT)/kluang_xce.lef \
+	  --signoff-out $(SIGNOFF_OUT) --odb $(VIEWS_DATABASE) --work $(VIEWS_LIB_WORK)/models --threads $(VIEWS_LIB_THREADS)
+
+test-views-lib:
+	VIEWS_LIB_THREADS=$(VIEWS_LIB_THREADS) $(VIEWS_ROOT)/tests/cases/views_lib/run.sh $(VIEWS_OUT) $(SIGNOFF_OUT) \
+	  $(VIEWS_DATABASE) $(VIEWS_LIB_WORK)/cases
 
 # Wherever this file is included, the including makefile keeps its own default target.
 .DEFAULT_GOAL := $(views_default_goal)

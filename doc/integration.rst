@@ -40,11 +40,10 @@ the release handed over. Those of 1.1 and 1.0.1 stand at their release commits.
      - ``views/kluang_xce.lef``
      - Outline, signal pins on their layers and edges, routing obstructions on M1
        to M7, VDD and VSS pins on M9
-   * - Liberty, SS, TT and FF
-     - ``views/kluang_xce_ss.lib``, ``views/kluang_xce_tt.lib``,
-       ``views/kluang_xce_ff.lib``
-     - Func-mode timing model of the routed block with its extracted parasitics,
-       one session per corner
+   * - Liberty, func, shift and capture at SS, TT and FF
+     - ``views/kluang_xce_<mode>_<corner>.lib``, nine files
+     - Timing model of the routed block in one mode at one corner (see Timing
+       models)
    * - SPEF, SS, TT and FF
      - ``kluang_xce_ss.spef``, ``kluang_xce_tt.spef``, ``kluang_xce_ff.spef``
      - One extraction of the routed block, written once for each corner because
@@ -381,6 +380,167 @@ The resets and the capture triggers are asynchronous. The path from ``fe_rst_n``
 synchronizers is bounded to 941 ps and that from ``host_rst_n`` to 8 ns, with no hold
 check. The chip holds them for the lengths given under Test protocol and Resets.
 
+Timing models
+-------------
+
+The Liberty views are timing models of the routed block, one for each mode and
+corner, in ``views/kluang_xce_<mode>_<corner>.lib`` (for example
+``views/kluang_xce_capture_ff.lib``). Each holds the library
+``kluang_xce_<mode>_<corner>`` with the single cell ``kluang_xce``, so the top loads
+the one model of the mode and corner it is timing. OpenROAD's ``write_timing_model``
+writes each model from the final layout and its extraction in a session of its own,
+with only that corner's libraries loaded. With several corners loaded, the fast
+model would carry the slow clock-to-output and hide hold misses at the top.
+
+A model takes the clocks and case analysis of its mode's SDC, so it has arcs only
+where that mode times the block. Each arc relates to one of the clocks below.
+
+.. list-table:: Arcs of the timing models
+   :header-rows: 1
+
+   * - Mode
+     - fe_clk
+     - proc_clk
+     - host_clk
+     - scan_clk
+     - No arcs
+   * - func
+     - Lane bus, ``lane_lock``, ``fe_rst_n``, ``scan_capture_fe``
+     - Acquisition pins, ``proc_rst_n``, ``scan_capture_proc``
+     - Register port, ``host_rst_n``
+     - 
+     - ``scan_mode``, ``scan_en``, ``scan_in``
+   * - shift
+     - ``fe_rst_n``, ``scan_capture_fe``
+     - ``proc_rst_n``, ``scan_capture_proc``
+     - 
+     - Every other signal pin, with ``fe_rst_n``, ``proc_rst_n`` and ``host_rst_n``
+     - ``scan_mode``, ``scan_en``
+   * - capture
+     - Lane bus, ``lane_lock``, ``fe_rst_n``, ``scan_capture_fe``
+     - Acquisition pins, ``proc_rst_n``, ``scan_capture_proc``
+     - 
+     - Register port, ``host_rst_n``
+     - ``scan_mode``, ``scan_en``, ``scan_in``
+
+Each ``scan_out`` bit relates to the clock of its chain's last register in that
+mode. The supply pins VDD and VSS appear as pins without arcs, and so do the
+``host_wdata`` bits that no register reads. The pins held by case analysis have no
+arcs, so the top must hold them at the mode's values, as the SDC view does.
+
+The top times a model under these rules.
+
+* Every arc counts from the block's pin and holds the clock tree inside the block.
+  The top's drivers add their own delay into each pin, whose capacitance in the
+  model includes the block's wire to the first cell.
+* That wire has resistance, which the top does not see. The input arcs are
+  therefore matched to a BUFx2_ASAP7_75t_R at every input, the driver of the SDC
+  views, and each output table to the SDC's 5 fF load at the pin. With another
+  driver or load, part of the wire's shielding shows again at the pins with long
+  wires. Before this matching it put ``acq_done`` 12 ps and ``lane_phase[44]`` 8 ps
+  off the flat timing.
+* The arcs carry the constraints' derates (5% on cells and nets, 10% on the SRAM),
+  so the instance takes a late derate of 1.0. Each output has a single
+  clock-to-output arc, the late one, so the instance takes the early cell delay
+  derate that the model's header gives (0.838 to 0.859 on the release 1.2
+  layout), which makes hold on the outputs pessimistic.
+* The SDC views count each budget from a register clock pin inside the block,
+  which the model does not have. The top adds that pin's clock arrival to the budget
+  (the late arrival to ``-max``, the early one to ``-min``) and counts it from the
+  clock pin instead.
+* The resets and capture triggers are bounded by ``set_max_delay
+  -ignore_clock_latency``, but their arcs are setup arcs that include the clock
+  tree. The top bounds them by the SDC view's figure less the clock's
+  ``max_clock_tree_path`` in the model, which is pessimistic by the spread of the
+  tree.
+* A ``scan_out`` bit whose chain ends on fe_clk or proc_clk crosses to scan_clk in
+  capture, under a bound that ignores clock latency, the reference pin's too. The
+  top lowers that bound by the reference pin's late arrival, which its budget now
+  holds. The arc holds the launching clock's tree, so the bound is pessimistic.
+
+``make check-views-lib`` times each model in a minimal top, whose ports are wired
+straight to the block's pins, with the mode's SDC view under the rules above. It
+compares every port's worst setup and hold slack with a flat timing of the final
+layout on sign-off's libraries and parasitics, and holds that flat timing to
+sign-off's own worst slack, output slack and input paths. The tolerance is 1 ps
+for both. Output hold and the bounded paths are one-sided, so there the model may
+be pessimistic by any amount but optimistic by 1 ps at most. ``make
+test-views-lib`` runs the check on bad models (an output arc 5 ps late, the capture
+model under the func model's name, another corner's model, a header without the
+early derate, a layout that sign-off did not time), each of which it must reject.
+
+On the release 1.2 layout every port of the nine models came within 0.24 ps of the
+flat timing, the one-sided checks were pessimistic everywhere except one output
+hold at func SS (0.21 ps optimistic), and the flat timing came within 0.86 ps of
+sign-off's (shift FF).
+
+.. list-table:: make check-views-lib on the release 1.2 layout
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Port checks
+     - Widest difference (ps)
+     - Most optimistic one-sided (ps)
+     - Flat against sign-off (ps)
+   * - func
+     - SS
+     - 1,145
+     - 0.24
+     - +0.21
+     - 0.46
+   * - func
+     - TT
+     - 1,145
+     - 0.14
+     - -0.25
+     - 0.14
+   * - func
+     - FF
+     - 1,145
+     - 0.23
+     - -0.10
+     - 0.34
+   * - shift
+     - SS
+     - 1,169
+     - 0.05
+     - -0.37
+     - 0.69
+   * - shift
+     - TT
+     - 1,169
+     - 0.01
+     - -0.09
+     - 0.06
+   * - shift
+     - FF
+     - 1,169
+     - 0.15
+     - -0.15
+     - 0.86
+   * - capture
+     - SS
+     - 1,146
+     - 0.24
+     - -1.23
+     - 0.46
+   * - capture
+     - TT
+     - 1,146
+     - 0.13
+     - -1.12
+     - 0.14
+   * - capture
+     - FF
+     - 1,146
+     - 0.15
+     - -0.96
+     - 0.27
+
+Figures that rest on the SRAM come from its typical-only view with the 10% derate,
+in every model and at every corner, so they are estimates (see SRAM model).
+
 Pin placement
 -------------
 
@@ -696,10 +856,9 @@ Open points
 
 These points remain open at r14 and concern the top.
 
-* The Liberty views model func mode only, and one extraction stands for SS, TT and
-  FF because the platform has a single rule set, so only the cell delays differ
-  between the corners. Shift and capture timing of the block at the top needs the
-  netlist, the SPEF and that mode's SDC view.
+* One extraction stands for SS, TT and FF because the platform has a single rule
+  set, so only the cell delays differ between the corners, in the SPEF views and in
+  the timing models alike.
 * Mutant 109 of sign-off's mutant check (a redundant SRAM read in slot 6) survives.
   It changes the SRAM read activity only, with no effect on any register, status
   word, bin or port, so it does not concern the top's simulations.

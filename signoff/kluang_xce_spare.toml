@@ -25,8 +25,16 @@ committed = "views/kluang_xce.lef"
 built = "build/$work/views/spare/kluang_xce.lef"
 
 [[rebuilt]]
-committed = "views/kluang_xce_*.lib"
-built = "build/$work/views/spare/kluang_xce_*.lib"
+committed = "views/kluang_xce_func_*.lib"
+built = "build/$work/views/spare/kluang_xce_func_*.lib"
+
+[[rebuilt]]
+committed = "views/kluang_xce_shift_*.lib"
+built = "build/$work/views/spare/kluang_xce_shift_*.lib"
+
+[[rebuilt]]
+committed = "views/kluang_xce_capture_*.lib"
+built = "build/$work/views/spare/kluang_xce_capture_*.lib"
 
 [[rebuilt]]
 committed = "views/kluang_xce_lane_pins.csv"

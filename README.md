@@ -61,6 +61,7 @@ of the SRAMs rest on the typical-only SRAM model and are estimates.
 | Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r14 |
 | Power on the workload | | 164.7 mW (SRAM share an estimate) | r14 |
 | Hand-off SDCs against sign-off | within 1 ps | every mode and corner within 0.47 ps, every endpoint within 0.861 ps (`make check-views-sdc`) | r14 |
+| Timing models against sign-off | within 1 ps | func, shift and capture at SS, TT and FF: every port within 0.24 ps of a flat timing of the layout, which is within 0.86 ps of sign-off's (`make check-views-lib`, run on r14's layout and sign-off) | r14 |
 
 ## Releases
 
@@ -129,9 +130,9 @@ Open or not done:
   ports (r09 record). Mutant 104 of the patched sources (func_closed's new reset
   taken out) survives as well; it gates the scan clock only together with scan_mode,
   where the gate reset is held off, so it can't reach a port (r11 record).
-* The hand-off Liberty models func mode only, from one extraction that stands for
-  every corner (the platform has one rule set). Models for shift and capture are
-  being written and are not in 1.2's views.
+* One extraction stands for every corner in the SPEF views and the timing models
+  (the platform has one rule set), so only the cells' delays differ between corners.
+  The models list VDD and VSS as input pins without arcs.
 
 ## Functional ECO
 
@@ -151,13 +152,16 @@ used the same stage before it took functional edits.
 ## Hand-off views
 
 `make views` builds into build/kluang_xce/views, from the final layout and without
-running a stage: the GDS with its checksum, a LEF abstract, Liberty and SPEF at SS,
-TT and FF, the final netlist with its chain-order report, one standalone SDC per mode
-and the lane-bus pin order. The LEF, Liberty, SDCs and pin order are committed in
-views/ (`make views-update` refreshes them) and sign-off's rebuilt check holds them
-to the build. `make check-views-sdc` times each SDC on the final netlist and
-sign-off's parasitics against sign-off's slack, and `make test-views` and
-`make test-views-sdc` run those checks on their bad inputs. The notes for the
+running a stage: the GDS with its checksum, a LEF abstract, SPEF at SS, TT and FF, a
+Liberty timing model for each of func, shift and capture at SS, TT and FF (one
+OpenROAD session each), the final netlist with its chain-order report, one standalone
+SDC per mode and the lane-bus pin order. The LEF, Liberty, SDCs and pin order are
+committed in views/ (`make views-update` refreshes them) and sign-off's rebuilt check
+holds them to the build. `make check-views-sdc` times each SDC on the final netlist
+and sign-off's parasitics against sign-off's slack. `make check-views-lib` times each
+model in a minimal top against a flat timing of the layout, and that flat timing
+against sign-off's port slack, within 1 ps. `make test-views`, `make test-views-sdc`
+and `make test-views-lib` run those checks on their bad inputs. The notes for the
 top level are in [doc/integration.rst](doc/integration.rst).
 
 ## Tools
@@ -176,6 +180,7 @@ Python 3.
 | `make eco` | the functional ECO of eco/*.patch on the routed 1.0.1 layout (flow/eco.tcl) as the flow variant eco |
 | `make eco-edits` | the patched copy's synthesis and the edits that scripts/eco/cone_diff.py finds, against eco/*.edits.txt |
 | `make views`, `make views-update` | the hand-off views of the final layout; the second copies the small ones into views/ |
+| `make check-views-sdc`, `make check-views-lib` | the SDC views and the timing models against sign-off's slack on the final layout (`make test-views-sdc`, `make test-views-lib`: on bad inputs) |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into build/kluang_xce; a stage reruns when the content of its inputs changes |
 | `make own-checks` | the project's own checks on the final layout (below), each miss listed in signoff/pending |
 | `make test-own-checks` | the own checks on their bad inputs, on the final layout |
