@@ -258,16 +258,20 @@ $(METAL_RESULTS)/6_final.odb: $(STAMPS)/metal.sha
 	  RUN_LOG_NAME_STEM=metal_eco
 	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
 
-# the layout that is handed over: release 1.2, the ECO layout with spare cells
-# (VARIANT=spare, signoff/kluang_xce_spare.toml), release 1.1, the functional ECO
+# the layout that is handed over: release 1.3, DR-24 made in metal on 1.2's spares
+# (VARIANT=metal, signoff/kluang_xce_metal.toml), release 1.2, the ECO layout with spare
+# cells (VARIANT=spare, signoff/kluang_xce_spare.toml), release 1.1, the functional ECO
 # (VARIANT=eco, signoff/kluang_xce_eco.toml), or release 1.0.1, the flow's own layout
 # (VARIANT=base, signoff/kluang_xce.toml)
-VARIANT ?= spare
+VARIANT ?= metal
 FINAL_RESULTS = $(WORK_HOME)/results/asap7/kluang_xce/$(VARIANT)
 FINAL_STAGE = $(if $(filter base,$(VARIANT)),final,$(VARIANT))
 SIGNOFF_NAME = $(if $(filter base,$(VARIANT)),kluang_xce,kluang_xce_$(VARIANT))
 SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
-OWN_RTL = $(if $(filter base,$(VARIANT)),$(CURDIR)/rtl,$(ECO_SOURCE)/rtl)
+OWN_SOURCE = $(if $(filter base,$(VARIANT)),,$(if $(filter metal,$(VARIANT)),$(METAL_SOURCE),$(ECO_SOURCE)))
+OWN_RTL = $(if $(OWN_SOURCE),$(OWN_SOURCE)/rtl,$(CURDIR)/rtl)
+# the layouts that carry spare cells
+SPARE_VARIANT = $(filter spare metal,$(VARIANT))
 
 # hand-off views of that layout (views.mk, sdc_views.mk), built in a folder of the
 # variant's own; views/ holds the committed views of the release handed over
@@ -289,8 +293,8 @@ signoff: $(FINAL_STAGE)
 	tail -1 $(WORK_HOME)/signoff.log; cat $(WORK_HOME)/own-checks.log; \
 	test $$signoff -eq 0 -a $$own -eq 0
 
-own-checks: $(if $(filter base,$(VARIANT)),,$(ECO_SOURCE)/design.json)
-	OWN_RTL=$(OWN_RTL) SPARE_CHECK=$(if $(filter spare,$(VARIANT)),1,0) scripts/own_checks.sh $(FINAL_RESULTS) $(WORK_HOME)/own/$(VARIANT)
+own-checks: $(if $(OWN_SOURCE),$(OWN_SOURCE)/design.json)
+	OWN_RTL=$(OWN_RTL) SPARE_CHECK=$(if $(SPARE_VARIANT),1,0) scripts/own_checks.sh $(FINAL_RESULTS) $(WORK_HOME)/own/$(VARIANT)
 
 # layout picture of the final database, coloured by unit
 picture: $(FINAL_RESULTS)/6_final.odb
@@ -325,7 +329,7 @@ test-own-checks:
 	RESET_BUILD=$(WORK_HOME)/own/reset_cases tests/cases/reset/run.sh $(FINAL_RESULTS)/6_final.v
 	DATABASE=$(FINAL_RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/cell_mix.tcl
 	tests/cases/cell_mix/run.sh $(FINAL_RESULTS)/6_final.odb
-	$(if $(filter spare,$(VARIANT)),SPARE_BUILD=$(WORK_HOME)/own/spare_cases tests/cases/spares/run.sh $(FINAL_RESULTS)/6_final.odb)
+	$(if $(SPARE_VARIANT),SPARE_BUILD=$(WORK_HOME)/own/spare_cases tests/cases/spares/run.sh $(FINAL_RESULTS)/6_final.odb)
 
 # floorplan and scan targets on the placed design
 # The check reads what the flow left and fails on anything missing, so it

@@ -1,19 +1,19 @@
 # Continuous integration targets, included by the Makefile
 
-# continuous integration: the function checks of the design handed over (the ECO's
+# continuous integration: the function checks of the design handed over (release 1.3's
 # patched sources) beside the flow through placement, then the early sign-off and the
 # flow's and project's own checks on the placed database
 CI_OUT = $(WORK_HOME)/ci
 CI_STEPS = $(CI_OUT)/steps.txt
 STEP = scripts/ci_step.sh $(CI_STEPS)
 CI_MAKE = $(MAKE) --no-print-directory
-.PHONY: ci-function ci-rtl ci-eco ci-place ci-reset-start ci-early ci-scan ci-check-placed ci-check-floorplan ci-layout
+.PHONY: ci-function ci-rtl ci-eco ci-metal ci-place ci-reset-start ci-early ci-scan ci-check-placed ci-check-floorplan ci-layout
 
 # The steps run in lanes, targets whose steps run one after another, and the lanes
 # run side by side within 15 threads (counted in brackets):
-#   1. eco-source
+#   1. eco-source, metal-source
 #   2. ci-function [4] and ci-rtl [3] in the background, ci-eco [1]
-#   3. ci-place [8], then ci-reset-start [4] once ci-function has ended
+#   3. ci-place [8], then ci-reset-start [4] and ci-metal [1] once ci-function has ended
 #   4. ci-early [4], ci-scan [4], ci-check-placed [4], ci-check-floorplan [1], ci-layout [2]
 # ci-eco builds the base netlist as well, ahead of ci-place, because two makes that
 # check the same stamps at once would clash on them.
@@ -21,20 +21,21 @@ CI_MAKE = $(MAKE) --no-print-directory
 ci:
 	@rm -rf $(CI_STEPS) $(CI_OUT)/logs; mkdir -p $(CI_OUT)/logs
 	@$(STEP) eco-source $(CI_MAKE) eco-source
+	@$(STEP) metal-source $(CI_MAKE) metal-source
 	@lane() { $(CI_MAKE) $$1 || echo "failed $$1" >> $(CI_STEPS); }; \
 	lane ci-function & function=$$!; \
 	lane ci-rtl & \
 	lane ci-eco; \
 	lane ci-place & \
 	wait $$function; \
-	lane ci-reset-start & \
+	lane ci-reset-start & lane ci-metal & \
 	wait; \
 	lane ci-early & lane ci-scan & lane ci-check-placed & lane ci-check-floorplan & lane ci-layout & \
 	wait
 	@$(STEP)
 
 ci-function:
-	@$(STEP) function signoff run signoff/kluang_xce_eco.toml --only lock,design,bench,coverage,mutants \
+	@$(STEP) function --needs metal-source signoff run signoff/kluang_xce_metal.toml --only lock,design,bench,coverage,mutants \
 	  -j 4 --out $(CI_OUT)/function
 
 # RTL checks, each also on its bad inputs
@@ -52,6 +53,15 @@ ci-rtl:
 ci-eco:
 	@$(STEP) eco-edits $(CI_MAKE) eco-edits
 	@$(STEP) eco-edits-committed --needs eco-edits diff eco/dr21_controller_reset.edits.txt $(ECO_RESULTS)/eco_edits.txt
+
+# release 1.3: the spare mapping on its small cases, and the layout revision on 1.1's
+# synthesized netlist (the logic of 1.2 as well), which must fail, and on 1.3's sources
+ci-metal:
+	@$(STEP) reset-xcheck-metal --needs metal-source env RESET_BUILD=$(CI_OUT)/reset_metal scripts/reset_xcheck.sh \
+	  $(METAL_SOURCE)/rtl
+	@$(STEP) metal-eco-cases tests/cases/metal_eco/run.sh
+	@$(STEP) revision-cases --needs eco-edits env REVISION_BUILD=$(CI_OUT)/revision \
+	  tests/cases/revision/run.sh $(ECO_RESULTS)/1_2_yosys.v $(METAL_SOURCE)/rtl
 
 ci-place:
 	@$(STEP) place $(CI_MAKE) place NUM_CORES=8

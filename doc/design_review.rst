@@ -221,8 +221,9 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        carried into 1.2's layout as a metal-only ECO on its spare cells. Layouts 1.0
        to 1.2 read 0 and still can't be told apart by the field.
      - scripts/revision_check.sh through tests/cases/revision: fails on 1.1's final
-       netlist and passes on the patched RTL; fails on 1.2's final netlist (run r14).
-       Open: the run on 1.3's final netlist and 1.3's sign-off.
+       netlist and passes on the patched RTL; fails on 1.2's final netlist (run r14)
+       and passes on 1.3's (run r16). The bench, gate-level runs and equiv of 1.3's
+       sign-off (run r16); CI's revision-cases step on every landing.
 
 The spare-cell and metal-only ECO plans of releases 1.2 and 1.3 were read against the
 sign-off command's ECO rules and the project's Makefile and configurations. SR-1 to
@@ -243,9 +244,11 @@ SR-5 came from that reading.
        committed edit list, and leave no release on which the new test can fail.
      - serious
      - 1.1 and 1.2 take the DR-21 patch alone (ECO_PATCHES). Release 1.3 has its own
-       patch list, source copy, design description and flow variant (METAL_*), and
-       its cone comparison runs against 1.1's synthesized netlist.
-     - CI's eco-edits-committed step on every landing; release 1.3's runs (open)
+       patch list, source copy, design description and flow variant (METAL_*). Its
+       netlist is compared by proof with the 1.2 layout's own netlist, which has 1.1's
+       logic.
+     - CI's eco-edits-committed step on every landing (1.1's edit list unchanged);
+       1.3's sign-off with its own edit list (run r16)
    * - SR-2
      - A spare flop with its clock tied is an unclocked register with an
        unconstrained D pin, which sign-off's timing rejects, and a scan flop as a
@@ -271,7 +274,8 @@ SR-5 came from that reading.
      - serious
      - Spare inputs are tied before dont_touch is set. In 1.3 it is cleared only on
        the spares taken and set again by name pattern after any DEF round trip.
-     - The spare check on 1.2 (run r14); on 1.3 (open)
+     - The spare check on 1.2 (run r14); on 1.3, which reports the taken spare as
+       used and every other spare dont_touch (run r16)
    * - SR-5
      - A bound of "every register within reach of a complete group" fails as soon
        as a fix takes gates from one group.
@@ -279,4 +283,4 @@ SR-5 came from that reading.
      - The spare check measures, per type, each register's distance to the nearest
        unused spare outside the group nearest to it, so the bound holds with any one
        group used up.
-     - The spare check on 1.2 (run r14); on 1.3 (open)
+     - The spare check on 1.2 (run r14); on 1.3 with one inverter taken (run r16)

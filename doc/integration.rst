@@ -9,13 +9,16 @@ read by the host over a 125 MHz register port. It is a hard block of 183.24 x
 122.16 um in ASAP7, signed off flat at 941 ps (SS, 0.63 V, 100 C) in three modes
 (func, shift, capture).
 
-The layout handed over is release 1.2, run r14: release 1.1's routed layout (run
-r12, the functional ECO that gives the fe and proc clock controllers a reset, design
-review DR-21) with 69 groups of spare cells for metal-only fixes, signed off with
-SIGNOFF PASS (every check passed, none open, [frozen] and equiv against 1.1). The
-spares leave 1.1's cells, pins and logic as they were, but every net was routed
-again. Figures here come from r12 unless they name r14, and r14's record compares
-the two. The points still open that concern the top are listed at the end.
+The layout handed over is release 1.3, run r16: release 1.2's routed layout (run
+r14, 1.1's layout with 69 groups of spare cells) with design review DR-24 made in
+metal alone, on one spare inverter, so that PARAMS reads the layout revision (see
+Layout revision). Its cells, fill, pins and base layers are those of 1.2, and of its
+metal only M1, V1, M2, V2 and M3 changed. It is signed off with SIGNOFF PASS (every
+check passed, none open, [frozen] against 1.2 and equiv against the patched
+sources). Release 1.1 (run r12) gave the fe and proc clock controllers a reset
+(DR-21). Figures here come from r12 unless they name r14 or r16, and r14's and r16's
+records compare them. The points still open that concern the top are listed at the
+end.
 
 Hand-off views
 --------------
@@ -24,10 +27,11 @@ Hand-off views
 ``build/kluang_xce/views``. It runs no flow stage and stops if the final layout is
 missing. ``make views-update`` runs it and then copies the small views into
 ``views/``, where they are committed. Sign-off's rebuilt check holds every
-committed copy to the build, and on r14 all eight matched. views/ holds the views of
-the release handed over. Those of 1.1 and 1.0.1 stand at their release commits.
+committed copy to the build, and on r16 all fifteen matched. views/ holds the views
+of the release handed over. Those of 1.2, 1.1 and 1.0.1 stand at their release
+commits.
 
-.. list-table:: Views of r14
+.. list-table:: Views of r16
    :header-rows: 1
 
    * - View
@@ -820,6 +824,15 @@ until the eighth edge and ``acq_done`` until the sixth.
 The register port accepts no transfer to logic that is in reset. ``host_ack`` stays
 low until that reset has ended on both sides of every crossing the request uses.
 
+Layout revision
+---------------
+
+PARAMS[11:8] holds LAYOUT_REVISION (the register map's section on PARAMS). It reads
+1 on release 1.3 and 0 on every earlier layout, where the bits were reserved, so
+software can tell 1.3 from its predecessors but not 1.0 to 1.2 from one another. A
+later release that changes the layout raises it by one. The test program reads ID
+and PARAMS first: 0x4B584345 and 0x00000107 on 1.3.
+
 Spare cells
 -----------
 
@@ -837,6 +850,11 @@ outputs have no load, so the top's flow must keep them: no removal of unloaded c
 and no buffering or sizing inside the block. They carry dont_touch in the block's
 database only, since the netlist carries no such attribute.
 
+Release 1.3 took ``spare_inv_r2_c2`` for DR-24, so its output now drives
+``_69894_/B``. The other 620 spares are unused, and the spare check still finds an
+unused spare of every type within 30 um of every register with any one group used
+up (worst 29.13 um, an inverter, near r2_c2, run r16).
+
 SRAM model
 ----------
 
@@ -845,7 +863,7 @@ The only view of ``fakeregfile_128x64`` is the ASAP7 platform's typical one (0.7
 setup and hold checks by 10% at both corners. At SS its clock-to-output is 218 ps in
 the view and 240 ps with the derate. Every figure that rests on the SRAM is
 therefore an estimate. That includes timing of the bank paths (the worst hold at FF,
-+6.6 ps in r12 and +0.7 ps in r14, ends on an SRAM read address pin), the proc_clk insertion delay and
++6.6 ps in r12 and +0.7 ps in r14 and r16, ends on an SRAM read address pin), the proc_clk insertion delay and
 skew (the latest sinks are SRAM clock pins), the power of the SRAMs and the IR drop,
 which is worst over an SRAM. The kit's behavioural model of the SRAM has other pins
 and other write behaviour, so the top's simulations must compile the project's model
@@ -854,7 +872,7 @@ and other write behaviour, so the top's simulations must compile the project's m
 Open points
 -----------
 
-These points remain open at r14 and concern the top.
+These points remain open at r16 and concern the top.
 
 * One extraction stands for SS, TT and FF because the platform has a single rule
   set, so only the cell delays differ between the corners, in the SPEF views and in

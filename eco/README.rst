@@ -47,20 +47,24 @@ within 30 um. The edits and a report naming the spares taken go to the metal res
 folder.
 
 ``make metal`` applies them with flow/metal_eco.tcl. Taken spares lose dont_touch
-before their pins move. Only the nets that gained or lost a pin lose their wires, and
-they are routed in a session of their own from DEF, in which every other net is a
-special net so that the router keeps its wires. Each try allows one more layer, from
-M3 up, and the first clean one is spliced into the layout's DEF, from which the metal
-variant's database is written with dont_touch set again on every spare that was not
-taken. metal_layers.rpt in the variant's reports names the layers whose shapes
+before their pins move. A net that gained a pin loses its wires and is routed again in
+a session of its own from DEF, in which every other net is a special net so that the
+router keeps its wires. Each try allows one more layer, from M3 up. A net that only
+lost a pin needs no new route: it keeps its wires less the branch to that pin (the
+shapes on the pin and back to the first point where the wiring branches or meets a pin
+that stays), and is held with the others. Where such a branch can't be cut off cleanly,
+or the rest would not join the net's remaining pins, the net is routed again instead,
+and the log says why. The first clean try is spliced into the layout's DEF, from which
+the metal variant's database is written with dont_touch set again on every spare that
+was not taken. metal_layers.rpt in the variant's reports names the layers whose shapes
 changed. signoff/kluang_xce_metal.toml holds every other layer under [frozen] layers,
 so each layer left out of that list is a mask to be made again.
 
-In a first run of these scripts outside make (on a copy of the 1.2 layout), the DR-24
-patch is a single spare inverter. In the 1.2 layout, bit 8 of the read
-data takes its ID term through the B input of gate ``_69894_``; that pin moves to
+For DR-24 the patch is a single spare inverter (dr24_layout_revision.edits.txt, held to
+each run by sign-off's rebuilt check). In the 1.2 layout, bit 8 of the read data takes
+its ID term through the B input of gate ``_69894_``. That pin moves to
 ``spare_inv_r2_c2``, whose input is the existing term that is high for ID or PARAMS, 5
-um away. The four changed nets (the two terms, the inverter's output and its group's tie
-net) routed on M2 and M3 with every other net held, leaving M1 to M4 and V1 to V3 to
-be made again and V4 to M9 as they were. ``make metal`` and 1.3's sign-off have not
-run yet.
+um away. Of the four nets changed, the term that gained the inverter's input and the
+inverter's output are routed on M2 and M3 with V1 landings on M1. The term that lost
+``_69894_/B`` and the group's tie net keep their wires less those branches. M1, V1, M2,
+V2 and M3 change, and V0 and V3 to M9 stay as they were (run r16).

@@ -4,7 +4,8 @@
 # DEF
 # The wires of a net in the NETS section, as rectangles and vias. A segment extends by
 # half its width past each end unless the point gives its own extension; the width is
-# the layer's own or that of the net's non-default rule.
+# the layer's own or that of the net's non-default rule. A patch (RECT) also carries the
+# point that it hangs on.
 proc def_wires { stanza widths rule_widths via_layers } {
   set tokens [regexp -all -inline {\S+} $stanza]
   set rule ""
@@ -59,7 +60,7 @@ proc def_wires { stanza widths rule_widths via_layers } {
           lassign [lrange $tokens [expr { $index + 1 }] [expr { $index + 4 }]] dx1 dy1 dx2 dy2
           incr index 6
           lappend shapes [list rect $layer [expr { $x + $dx1 }] [expr { $y + $dy1 }] \
-            [expr { $x + $dx2 }] [expr { $y + $dy2 }]]
+            [expr { $x + $dx2 }] [expr { $y + $dy2 }] $x $y]
           continue
         }
         ( {
@@ -226,8 +227,8 @@ proc list_file { path } {
 # The flow runs the edits; the routing and the writing of the result each run in a
 # session of their own from DEF (METAL_STEP=route, METAL_STEP=write). Wire type FIXED
 # and dont_touch do not stop the router from moving a signal net's wires, so every net
-# but the changed ones goes into SPECIALNETS here, its wires as special wires of the
-# same rectangles, and the router keeps them as they are.
+# but the ones to route goes into SPECIALNETS here, trimmed nets included, its wires as
+# special wires of the same rectangles, and the router keeps them as they are.
 proc route_session { } {
   read_lefs
   set text [read_text $::env(METAL_DEF)]
@@ -318,8 +319,24 @@ proc route_session { } {
   }
 }
 
+# Every net with its pins, one line each, to compare the written result with the edits.
+proc connections { block } {
+  set lines {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    lappend lines "[$net getName] [lsort $pins]"
+  }
+  return [lsort $lines]
+}
+
 # write session
-# The result from the patched DEF with the changed nets' new wires, the spares that were
+# The result from the patched DEF with the routed nets' new wires, the spares that were
 # not taken set dont_touch again (DEF carries none).
 proc write_session { } {
   read_lefs
@@ -334,6 +351,25 @@ proc write_session { } {
     }
   }
   puts "metal_eco: dont_touch set again on $kept spare cells, [llength $taken] taken"
+
+  set expected [split [string trimright [read_text $::env(METAL_CONNECTIONS)] "\n"] "\n"]
+  set written [connections $block]
+  if { $written ne $expected } {
+    set differences {}
+    foreach line $expected {
+      dict set differences $line "missing:"
+    }
+    foreach line $written {
+      if { [dict exists $differences $line] } {
+        dict unset differences $line
+      } else {
+        dict set differences $line "new:"
+      }
+    }
+    set shown [lrange [lmap {line kind} $differences { list $kind $line }] 0 5]
+    error "metal_eco: the written nets differ from the edits in [dict size $differences] lines: [join $shown {; }]"
+  }
+  puts "metal_eco: [llength $written] nets with the edits' pins"
   write_db $::env(METAL_ODB)
   write_def $::env(METAL_WRITTEN_DEF)
 }
@@ -491,6 +527,21 @@ proc touch { net } {
   }
 }
 
+set gained {}
+set lost {}
+proc gain { net } {
+  touch $net
+  if { $net ne "NULL" && ![$net isSpecial] } {
+    dict set ::gained [$net getName] 1
+  }
+}
+proc lose { net iterm } {
+  touch $net
+  if { $net ne "NULL" && ![$net isSpecial] } {
+    dict lappend ::lost [$net getName] $iterm
+  }
+}
+
 # spares taken
 # Each loses dont_touch before its pins move, since OpenDB refuses to connect a pin of
 # a dont_touch instance; its inputs leave the group's tie net.
@@ -508,7 +559,7 @@ foreach entry $metal_spares {
   $inst setDoNotTouch 0
   set net [odb::dbNet_create $block $net_name]
   [$inst findITerm $output] connect $net
-  touch $net
+  gain $net
   dict set ::spare_outputs $name $net
   lappend taken $name
 }
@@ -523,10 +574,10 @@ foreach entry $metal_spares {
       error "metal_eco: $name/[lindex $pin 0] is not on its group's tie net"
     }
     set net [source_net $block [lrange $pin 1 end] $x $y]
-    touch $tie
+    lose $tie $iterm
     $iterm disconnect
     $iterm connect $net
-    touch $net
+    gain $net
   }
   puts "metal_eco: spare $name ($master) taken"
 }
@@ -545,10 +596,10 @@ foreach entry $metal_rewires {
   }
   lassign [$inst getLocation] x y
   set net [source_net $block $reference $x $y]
-  touch $old
+  lose $old $iterm
   $iterm disconnect
   $iterm connect $net
-  touch $net
+  gain $net
   puts "metal_eco: $instance/$pin moved from [$old getName] to [$net getName]"
 }
 
@@ -563,58 +614,547 @@ if { [llength [$block getInsts]] != [dict size $before] } {
   error "metal_eco: the edits changed the cell count"
 }
 
-# Changed nets lose their wires; every other net keeps its own.
+# trims
+# A net that only lost pins keeps its wires but for the branch to each lost pin: the
+# shapes on that pin, and from there back to the first point where the wiring branches
+# or meets a pin that stays. Points are a layer and a point of the DEF's centre lines,
+# so a wire that another shape ends inside is split there. The rest must still join
+# every remaining pin in one piece and keep off the lost pins, or the net is routed
+# again like the nets that gained a pin.
+
+# The boxes of an instance pin on its layers, placed.
+proc pin_boxes { iterm } {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  set orient [$inst getOrient]
+  if { $orient ni {R0 MX MY R180} } {
+    error "$name is on a cell turned $orient"
+  }
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [$box getTechLayer] eq "NULL" } {
+        error "$name has a via in its shapes"
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      if { $orient in {MY R180} } {
+        lassign [list [expr { $width - $x2 }] [expr { $width - $x1 }]] x1 x2
+      }
+      if { $orient in {MX R180} } {
+        lassign [list [expr { $height - $y2 }] [expr { $height - $y1 }]] y1 y2
+      }
+      lappend boxes [list [[$box getTechLayer] getName] [expr { $x + $x1 }] [expr { $y + $y1 }] \
+        [expr { $x + $x2 }] [expr { $y + $y2 }]]
+    }
+  }
+  if { ![llength $boxes] } {
+    error "$name has no shapes"
+  }
+
+  # The placed boxes must span the pin's own bounding box, to catch a cell origin
+  # that is not its corner.
+  set bbox [$iterm getBBox]
+  set span [list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 2 }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 4 }]]]
+  if { $span ne [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] } {
+    error "the shapes of $name do not fall on its bounding box"
+  }
+  return $boxes
+}
+
+proc port_boxes { bterm } {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc via_boxes { name } {
+  set via [[ord::get_db_block] findVia $name]
+  if { $via eq "NULL" } {
+    set via [[ord::get_db_tech] findVia $name]
+  }
+  if { $via eq "NULL" } {
+    error "no via $name in the database"
+  }
+  return [lmap box [$via getBoxes] {
+    list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+}
+
+# Two boxes touch when they share a layer and at least an edge; a corner alone does
+# not join two wires.
+proc boxes_touch { first second } {
+  lassign $first layer x1 y1 x2 y2
+  lassign $second other_layer other_x1 other_y1 other_x2 other_y2
+  if { $layer ne $other_layer } {
+    return 0
+  }
+  set overlap_x [expr { min($x2, $other_x2) - max($x1, $other_x1) }]
+  set overlap_y [expr { min($y2, $other_y2) - max($y1, $other_y1) }]
+  return [expr { $overlap_x >= 0 && $overlap_y >= 0 && $overlap_x + $overlap_y > 0 }]
+}
+
+proc any_touch { boxes others } {
+  foreach box $boxes {
+    foreach other $others {
+      if { [boxes_touch $box $other] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Whether groups of boxes (a shape with its via cut, or a pin) form a single piece.
+proc one_piece { groups } {
+  set count [llength $groups]
+  if { $count < 2 } {
+    return 1
+  }
+  set reached [dict create 0 1]
+  set queue {0}
+  while { [llength $queue] } {
+    set current [lindex $groups [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    for { set index 0 } { $index < $count } { incr index } {
+      if { ![dict exists $reached $index] && [any_touch $current [lindex $groups $index]] } {
+        dict set reached $index 1
+        lappend queue $index
+      }
+    }
+  }
+  return [expr { [dict size $reached] == $count }]
+}
+
+# A net stanza split at its wiring statement: the text before it, its keyword, its paths
+# (each one after NEW) and the text after it.
+proc wiring_pieces { stanza } {
+  set statements [regexp -all -indices -inline {\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\s} $stanza]
+  if { ![llength $statements] } {
+    return [list $stanza "" {} ""]
+  }
+  if { [llength $statements] > 1 } {
+    error "it has more than one wiring statement"
+  }
+  lassign [lindex $statements 0] start end
+  regexp {(ROUTED|FIXED|COVER|NOSHIELD)} [string range $stanza $start $end] - keyword
+  if { ![regexp -indices -start $end {\s\+\s|;} $stanza stop] } {
+    error "its wiring has no end"
+  }
+  set stop [lindex $stop 0]
+  set body [string trim [string range $stanza [expr { $end + 1 }] [expr { $stop - 1 }]]]
+  set pieces [lmap piece [split [regsub -all {\s+NEW\s+} $body "\x01"] "\x01"] { string trim $piece }]
+  return [list [string range $stanza 0 [expr { $start - 1 }]] $keyword $pieces [string range $stanza $stop end]]
+}
+
+proc join_wiring { before keyword pieces after } {
+  if { ![llength $pieces] } {
+    return "[string trimright $before] [string trimleft $after]"
+  }
+  return "$before+ $keyword [join $pieces "\n      NEW "] [string trimleft $after]"
+}
+
+# A stanza with no wiring is left as it is, line end included, since the next stanza
+# would otherwise run on after it and be lost when the stanzas are split again.
+proc unwired { stanza } {
+  lassign [wiring_pieces $stanza] before keyword pieces after
+  if { $keyword eq "" } {
+    return $stanza
+  }
+  return [join_wiring $before $keyword {} $after]
+}
+
+# The stanza of a net less the branches to its lost pins, and the shapes taken off.
+proc trim_net { net lost_iterms stanza rules } {
+  lassign $rules widths rule_widths via_layers
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [pin_boxes $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [port_boxes $bterm]
+  }
+  if { [llength $pins] < 2 } {
+    error "it keeps fewer than two pins"
+  }
+  set pin_boxes [concat {*}$pins]
+  set lost {}
+  foreach iterm $lost_iterms {
+    lappend lost "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [pin_boxes $iterm]
+  }
+
+  # shapes
+  lassign [wiring_pieces $stanza] before keyword pieces after
+  if { ![llength $pieces] } {
+    error "it has no wires"
+  }
+  set prefix "- net +"
+  if { [regexp {\+\s*NONDEFAULTRULE\s+(\S+)} $stanza - rule] } {
+    append prefix " NONDEFAULTRULE $rule +"
+  }
+  set shapes {}
+  set piece 0
+  foreach text $pieces {
+    foreach shape [def_wires "$prefix $keyword $text ;" $widths $rule_widths $via_layers] {
+      switch [lindex $shape 0] {
+        segment {
+          lassign $shape - layer width x1 y1 - x2 y2
+          if { $x1 != $x2 && $y1 != $y2 } {
+            error "a wire on $layer runs at an angle"
+          }
+          set kind [expr { $x1 == $x2 && $y1 == $y2 ? "patch" : "wire" }]
+          set points [list [list $layer $x1 $y1] [list $layer $x2 $y2]]
+          set boxes [list [list $layer {*}[segment_box $shape]]]
+          set label "$layer ($x1 $y1)-($x2 $y2)"
+        }
+        rect {
+          lassign $shape - layer x1 y1 x2 y2 x y
+          set kind patch
+          set points [list [list $layer $x $y]]
+          set boxes [list [list $layer $x1 $y1 $x2 $y2]]
+          set label "$layer patch at ($x $y)"
+        }
+        via {
+          lassign $shape - via x y
+          lassign [dict get $via_layers $via] bottom top
+          set kind via
+          set points [list [list $bottom $x $y] [list $top $x $y]]
+          set boxes [lmap box [via_boxes $via] {
+            lassign $box layer x1 y1 x2 y2
+            list $layer [expr { $x + $x1 }] [expr { $y + $y1 }] [expr { $x + $x2 }] [expr { $y + $y2 }]
+          }]
+          set label "$via at ($x $y)"
+        }
+      }
+      lappend shapes [dict create piece $piece kind $kind points $points boxes $boxes label $label]
+    }
+    incr piece
+  }
+
+  # point graph
+  set on_layer {}
+  foreach shape $shapes {
+    foreach point [dict get $shape points] {
+      dict set on_layer $point 1
+    }
+  }
+  set edges {}
+  set at {}
+  set shape_edges {}
+  set patches_at {}
+  set index 0
+  foreach shape $shapes {
+    set points [dict get $shape points]
+    set stops {}
+    switch [dict get $shape kind] {
+      patch {
+        dict lappend patches_at [lindex $points 0] $index
+      }
+      via {
+        set stops $points
+      }
+      wire {
+        lassign [lindex $points 0] layer x1 y1
+        lassign [lindex $points 1] - x2 y2
+        set along [expr { $x1 == $x2 ? 2 : 1 }]
+        set low [expr { min([lindex $points 0 $along], [lindex $points 1 $along]) }]
+        set high [expr { max([lindex $points 0 $along], [lindex $points 1 $along]) }]
+        set stops $points
+        foreach point [dict keys $on_layer] {
+          set across [expr { 3 - $along }]
+          if { [lindex $point 0] eq $layer && [lindex $point $across] == [lindex $points 0 $across] &&
+               [lindex $point $along] > $low && [lindex $point $along] < $high } {
+            lappend stops $point
+          }
+        }
+        set stops [lsort -integer -index $along $stops]
+      }
+    }
+    foreach from [lrange $stops 0 end-1] to [lrange $stops 1 end] {
+      dict lappend at $from [llength $edges]
+      dict lappend at $to [llength $edges]
+      dict lappend shape_edges $index [llength $edges]
+      lappend edges [list $index $from $to]
+    }
+    incr index
+  }
+
+  # pins reached
+  set pinned {}
+  set access {}
+  set index 0
+  foreach shape $shapes {
+    if { [any_touch [dict get $shape boxes] $pin_boxes] } {
+      dict set pinned $index 1
+    }
+    incr index
+  }
+  foreach {name boxes} $lost {
+    set found 0
+    set index 0
+    foreach shape $shapes {
+      if { [any_touch [dict get $shape boxes] $boxes] } {
+        if { [dict exists $pinned $index] } {
+          error "[dict get $shape label] on $name also reaches a pin that stays"
+        }
+        dict set access $index 1
+        set found 1
+      }
+      incr index
+    }
+    if { !$found } {
+      error "no wire lands on $name"
+    }
+  }
+  set groups [lmap shape $shapes { dict get $shape boxes }]
+  if { ![one_piece [concat $groups $pins [dict values $lost]]] } {
+    error "its wires do not join all its pins in one piece"
+  }
+
+  # branch
+  set gone {}
+  set queue {}
+  foreach index [dict keys $access] {
+    if { [dict exists $shape_edges $index] } {
+      foreach edge [dict get $shape_edges $index] {
+        dict set gone $edge 1
+      }
+    }
+    lappend queue {*}[dict get [lindex $shapes $index] points]
+  }
+  set visited {}
+  while { [llength $queue] } {
+    set point [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    dict set visited $point 1
+    set live {}
+    if { [dict exists $at $point] } {
+      foreach edge [dict get $at $point] {
+        if { ![dict exists $gone $edge] } {
+          lappend live $edge
+        }
+      }
+    }
+    if { [llength $live] != 1 } {
+      continue
+    }
+    lassign [lindex $edges [lindex $live 0]] index from to
+    set stays [dict exists $pinned $index]
+    if { [dict exists $patches_at $point] } {
+      foreach patch [dict get $patches_at $point] {
+        if { [dict exists $pinned $patch] } {
+          set stays 1
+        }
+      }
+    }
+    if { $stays } {
+      continue
+    }
+    dict set gone [lindex $live 0] 1
+    lappend queue [expr { $from eq $point ? $to : $from }]
+  }
+
+  # A patch goes with the last wire or via at its point; a wire goes whole or not at all.
+  set removed {}
+  set index 0
+  foreach shape $shapes {
+    if { [dict get $shape kind] eq "patch" } {
+      set point [lindex [dict get $shape points] 0]
+      set bare 0
+      if { [dict exists $visited $point] && [dict exists $at $point] && ![dict exists $pinned $index] } {
+        set bare 1
+        foreach edge [dict get $at $point] {
+          if { ![dict exists $gone $edge] } {
+            set bare 0
+          }
+        }
+      }
+      if { $bare || [dict exists $access $index] } {
+        dict set removed $index 1
+      }
+    } else {
+      set cut 0
+      foreach edge [dict get $shape_edges $index] {
+        if { [dict exists $gone $edge] } {
+          incr cut
+        }
+      }
+      if { $cut == [llength [dict get $shape_edges $index]] } {
+        dict set removed $index 1
+      } elseif { $cut } {
+        error "[dict get $shape label] would have to be cut short"
+      }
+    }
+    incr index
+  }
+
+  # checks
+  set kept_pieces {}
+  set kept_groups {}
+  set labels {}
+  for { set piece 0 } { $piece < [llength $pieces] } { incr piece } {
+    set taken 0
+    set left 0
+    set index 0
+    foreach shape $shapes {
+      if { [dict get $shape piece] == $piece } {
+        if { [dict exists $removed $index] } {
+          incr taken
+          lappend labels [dict get $shape label]
+        } else {
+          incr left
+          lappend kept_groups [dict get $shape boxes]
+        }
+      }
+      incr index
+    }
+    if { $taken && $left } {
+      error "the path [lindex $pieces $piece] would have to be split"
+    }
+    if { $left } {
+      lappend kept_pieces [lindex $pieces $piece]
+    }
+  }
+  if { ![one_piece [concat $kept_groups $pins]] } {
+    error "the rest of its wires would not join its pins in one piece"
+  }
+  if { [any_touch [concat {*}$kept_groups] [concat {*}[dict values $lost]]] } {
+    error "a wire would stay on a lost pin"
+  }
+  return [list [join_wiring $before $keyword $kept_pieces $after] $labels]
+}
+
+proc write_patched { path head stanzas tail trims route } {
+  set spliced {}
+  foreach stanza $stanzas {
+    set name [stanza_name $stanza]
+    if { [dict exists $trims $name] } {
+      set stanza [dict get $trims $name]
+    } elseif { $name in $route } {
+      set stanza [unwired $stanza]
+    }
+    lappend spliced $stanza
+  }
+  write_text $path "$head[join $spliced ""]$tail"
+}
+
+# Nets that gained a pin lose their wires here, every other net keeps its own for now.
 set pins 0
-foreach net [dict values $touched] {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+foreach name [dict keys $touched] {
+  set net [dict get $touched $name]
+  if { ![dict exists $lost $name] || [dict exists $gained $name] } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   incr pins [llength [$net getITerms]]
 }
 puts "metal_eco: [dict size $touched] nets changed ([join [lsort [dict keys $touched]]]), $pins pins"
-write_text $work/touched.txt "[join [dict keys $touched] \n]\n"
 write_text $work/taken.txt "[join $taken \n]\n"
+write_text $work/connections.txt "[join [connections $block] \n]\n"
 write_def $work/patched.def
 
+set patched [read_text $work/patched.def]
+set rules [def_rules $patched]
+lassign [def_section $patched NETS] nets_head net_stanzas nets_tail
+set trims {}
+set seen {}
+foreach stanza $net_stanzas {
+  set name [stanza_name $stanza]
+  if { ![dict exists $lost $name] || [dict exists $gained $name] } {
+    continue
+  }
+  dict set seen $name 1
+  set lost_pins {}
+  foreach iterm [dict get $lost $name] {
+    lappend lost_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if { [catch { trim_net [dict get $touched $name] [dict get $lost $name] $stanza $rules } result] } {
+    puts "metal_eco: $name is routed again, since its branch to [join $lost_pins] cannot be trimmed: $result"
+    continue
+  }
+  lassign $result trimmed labels
+  dict set trims $name $trimmed
+  puts "metal_eco: $name keeps its wires less the branch to [join $lost_pins]: [join $labels {, }]"
+}
+foreach name [dict keys $lost] {
+  if { ![dict exists $gained $name] && ![dict exists $seen $name] } {
+    error "metal_eco: no net $name in the DEF"
+  }
+}
+
 # routing
-# The changed nets go on the lowest layers that reach: each try allows one layer more,
+# The nets to route go on the lowest layers that reach: each try allows one layer more,
 # up to the flow's top signal layer.
+proc route_tries { openroad work reports logs layers } {
+  file delete {*}[glob -nocomplain $reports/metal_route_drc_*.rpt $logs/metal_route_*.log]
+  foreach top [lrange $layers 1 end] {
+    set log $logs/metal_route_$top.log
+    set ::env(METAL_STEP) route
+    set ::env(METAL_DEF) $work/patched.def
+    set ::env(METAL_TOUCHED) $work/touched.txt
+    set ::env(METAL_ROUTE_DEF) $work/held_$top.def
+    set ::env(METAL_ROUTED_DEF) $work/routed_$top.def
+    set ::env(METAL_ROUTE_REPORT) $reports/metal_route_drc_$top.rpt
+    set ::env(METAL_TOP_LAYER) $top
+    set status [catch { exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [info script] > $log 2>@1 } message]
+    unset ::env(METAL_STEP)
+    catch { puts [exec grep -E {^metal_eco:|^\[(ERROR|WARNING) (DRT|GRT)} $log] }
+    if { !$status } {
+      puts "metal_eco: routed with $top as the top layer"
+      return $work/routed_$top.def
+    }
+    if { [catch { exec grep -q "^metal_eco: routing up to $top left" $log }] } {
+      error "metal_eco: the routing session stopped ($log): [exec tail -3 $log]"
+    }
+    puts "metal_eco: routing up to $top did not finish ($log)"
+  }
+  return ""
+}
+
 set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
-set routed ""
-file delete {*}[glob -nocomplain $metal_reports/metal_route_drc_*.rpt $metal_logs/metal_route_*.log]
 set layers {}
 for { set level [string range $::env(MIN_ROUTING_LAYER) 1 end] } { $level <= [string range $::env(MAX_ROUTING_LAYER) 1 end] } { incr level } {
   lappend layers M$level
 }
-foreach top [lrange $layers 1 end] {
-  set log $metal_logs/metal_route_$top.log
-  set ::env(METAL_STEP) route
-  set ::env(METAL_DEF) $work/patched.def
-  set ::env(METAL_TOUCHED) $work/touched.txt
-  set ::env(METAL_ROUTE_DEF) $work/held_$top.def
-  set ::env(METAL_ROUTED_DEF) $work/routed_$top.def
-  set ::env(METAL_ROUTE_REPORT) $metal_reports/metal_route_drc_$top.rpt
-  set ::env(METAL_TOP_LAYER) $top
-  set status [catch { exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    [info script] > $log 2>@1 } message]
-  unset ::env(METAL_STEP)
-  catch { puts [exec grep -E {^metal_eco:|^\[(ERROR|WARNING) (DRT|GRT)} $log] }
-  if { !$status } {
-    set routed $work/routed_$top.def
-    puts "metal_eco: routed with $top as the top layer"
-    break
+set route {}
+foreach name [dict keys $touched] {
+  if { ![dict exists $trims $name] } {
+    lappend route $name
   }
-  if { [catch { exec grep -q "^metal_eco: routing up to $top left" $log }] } {
-    error "metal_eco: the routing session stopped ($log): [exec tail -3 $log]"
-  }
-  puts "metal_eco: routing up to $top did not finish ($log)"
+}
+write_patched $work/patched.def $nets_head $net_stanzas $nets_tail $trims $route
+write_text $work/touched.txt "[join $route \n]\n"
+puts "metal_eco: [llength $route] nets to route ([join [lsort $route]]), [dict size $trims] trimmed"
+set routed [route_tries $openroad $work $metal_reports $metal_logs $layers]
+
+# A trimmed net stands in the way of the new routes, so with no clean try the trimmed
+# nets are routed again as well.
+if { $routed eq "" && [dict size $trims] } {
+  puts "metal_eco: no clean route with [join [lsort [dict keys $trims]]] trimmed, so they are routed again"
+  set trims {}
+  set route [dict keys $touched]
+  write_patched $work/patched.def $nets_head $net_stanzas $nets_tail $trims $route
+  write_text $work/touched.txt "[join $route \n]\n"
+  set routed [route_tries $openroad $work $metal_reports $metal_logs $layers]
 }
 if { $routed eq "" } {
   error "metal_eco: the changed nets could not be routed with every other net held"
 }
 
 # splice
-# The changed nets' stanzas and any via that the router made come from the routed DEF.
+# The routed nets' stanzas and any via that the router made come from the routed DEF.
 set patched [read_text $work/patched.def]
 set routed_text [read_text $routed]
 set new_wires {}
@@ -625,7 +1165,7 @@ lassign [def_section $patched NETS] head nets tail
 set spliced {}
 foreach stanza $nets {
   set name [stanza_name $stanza]
-  if { [dict exists $touched $name] } {
+  if { $name in $route } {
     if { ![dict exists $new_wires $name] } {
       error "metal_eco: the routed DEF lacks net $name"
     }
@@ -670,7 +1210,7 @@ proc layer_shapes { text } {
     foreach shape [def_wires $stanza $widths $rule_widths $via_layers] {
       switch [lindex $shape 0] {
         segment { dict lappend shapes [lindex $shape 1] [list $name {*}[segment_box $shape]] }
-        rect { dict lappend shapes [lindex $shape 1] [list $name {*}[lrange $shape 2 end]] }
+        rect { dict lappend shapes [lindex $shape 1] [list $name {*}[lrange $shape 2 5]] }
         via {
           lassign $shape - via x y
           dict lappend shapes "via:$via" [list $name $x $y]
@@ -741,6 +1281,7 @@ puts "metal_eco: layers changed: [join $changed] (by shape alone: [join $masks])
 set ::env(METAL_STEP) write
 set ::env(METAL_DEF) $work/final.def
 set ::env(METAL_TAKEN) $work/taken.txt
+set ::env(METAL_CONNECTIONS) $work/connections.txt
 set ::env(METAL_ODB) $metal_results/6_1_fill.odb
 set ::env(METAL_WRITTEN_DEF) $work/written.def
 exec $openroad -exit -no_init -no_splash -threads 1 [info script] > $metal_logs/metal_write.log 2>@1

@@ -31,6 +31,22 @@ kluang_xce_eco,setup_slack_ns,0.021724
 kluang_xce_eco,synth_cells,46100
 kluang_xce_eco,timed_endpoints,51333
 kluang_xce_eco,wire_length_um,302418
+kluang_xce_metal,bench_edges_per_kcycle,1000
+kluang_xce_metal,bench_traffic_end_ns,11496
+kluang_xce_metal,bench_traffic_start_ns,2069
+kluang_xce_metal,cell_area_um2,7235.53
+kluang_xce_metal,core_area_um2,20806.1
+kluang_xce_metal,die_area_um2,22384.6
+kluang_xce_metal,excepted_endpoints,1932
+kluang_xce_metal,exceptions,24
+kluang_xce_metal,hold_slack_ns,0.000696
+kluang_xce_metal,max_delays_ns,18.941
+kluang_xce_metal,period_ns,0.941
+kluang_xce_metal,power_mw,164.729
+kluang_xce_metal,setup_slack_ns,0.024778
+kluang_xce_metal,synth_cells,45771
+kluang_xce_metal,timed_endpoints,51333
+kluang_xce_metal,wire_length_um,303140
 kluang_xce_spare,bench_edges_per_kcycle,1000
 kluang_xce_spare,bench_traffic_end_ns,11496
 kluang_xce_spare,bench_traffic_start_ns,2069

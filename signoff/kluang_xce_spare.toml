@@ -18,28 +18,5 @@ keep = ["placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
 except = ["spare_dff_*"]
 reason = "Spare flops (flow/spares.tcl): each group's DFFHQNx1 is clocked from the leaf net of the nearest scan flop so that it is a timed register with a constant D, which adds it to the clock tree's sinks and to the registers; no other start cell or connection changes"
 
-# hand-off views: the committed copies in views/ equal the ones make views builds from
-# the final layout (those of release 1.1 and 1.0.1 stand at their release commits)
-[[rebuilt]]
-committed = "views/kluang_xce.lef"
-built = "build/$work/views/spare/kluang_xce.lef"
-
-[[rebuilt]]
-committed = "views/kluang_xce_func_*.lib"
-built = "build/$work/views/spare/kluang_xce_func_*.lib"
-
-[[rebuilt]]
-committed = "views/kluang_xce_shift_*.lib"
-built = "build/$work/views/spare/kluang_xce_shift_*.lib"
-
-[[rebuilt]]
-committed = "views/kluang_xce_capture_*.lib"
-built = "build/$work/views/spare/kluang_xce_capture_*.lib"
-
-[[rebuilt]]
-committed = "views/kluang_xce_lane_pins.csv"
-built = "build/$work/views/spare/kluang_xce_lane_pins.csv"
-
-[[rebuilt]]
-committed = "views/kluang_xce_*.sdc"
-built = "build/$work/views/spare/kluang_xce_*.sdc"
+# Release 1.2's views stand at its release commit (2589324): views/ now holds those of
+# release 1.3, so this configuration has no views items.

@@ -1,5 +1,5 @@
 # kluang_xce func mode, written by scripts/handoff_sdc/write_views.py from constraints/func.sdc
-# on the layout whose netlist 6_final.v has sha256 21a259d99a9711be762550b0f4354d44c6c9ca7685dae009c0f0b2f5116e52f0
+# on the layout whose netlist 6_final.v has sha256 05fb0eb9af8bfdafa704defc42e8b6eb23f78ea3ae52411bfcba892db1c82802
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
