@@ -542,6 +542,12 @@ sign-off's (shift FF).
      - -0.96
      - 0.27
 
+On the release 1.3 layout (run r16) the check passed again with the same one-sided
+and sign-off figures. The widest port difference grew to 0.77 ps, a setup check from
+``host_addr[11]`` at func FF (0.68 ps at shift and capture FF), whose decode now
+drives the rerouted net of the DR-24 change; every other mode and corner stayed
+within 0.24 ps.
+
 Figures that rest on the SRAM come from its typical-only view with the 10% derate,
 in every model and at every corner, so they are estimates (see SRAM model).
 

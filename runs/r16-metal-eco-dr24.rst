@@ -152,6 +152,19 @@ within the plan's 30 um.
 Hold at FF is still the SRAM read address of r14 (+0.7 ps, an estimate on the
 typical-only SRAM view); the change is far from it.
 
+``make check-views-lib`` on 1.3's views and sign-off passed: every port of the nine
+models within 0.77 ps of the flat timing (func FF setup from ``host_addr[11]``; 0.24
+ps on 1.2), the flat timing within 0.86 ps of sign-off's (shift FF), tolerance 1 ps.
+``make check-views-sdc`` passed on 1.3's SDC views (every mode and corner within
+0.861 ps of sign-off, as on 1.2).
+
+``make test-own-checks`` ran the own checks' bad inputs on 1.3's layout. Every case
+failed or passed as it must except the cell mix's SLVT swap, which stopped on
+ODB-0368: it tried to swap a spare, which is dont_touch (the DEF round trip put a
+spare at an even place in the instance order, where the case swaps). The case now
+leaves dont_touch cells alone and fails the check as it must (SLVT share 44.15%);
+that case and the spare cases were run again on their own and passed.
+
 Not done here: the release run of 1.3 from a clean checkout with ``--release``. The
 taps and SRAMs come out of the DEF round trip FIRM where 1.2 has them LOCKED; their
 places are unchanged, as [frozen] placement and base_layers show, but the status

@@ -67,8 +67,8 @@ typical-only SRAM model and are estimates.
 | Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,000 to 1,001 flops | r16 |
 | Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r16 |
 | Power on the workload | | 164.7 mW (SRAM share an estimate) | r16 |
-| Hand-off SDCs against sign-off | within 1 ps | every mode and corner within 0.47 ps, every endpoint within 0.861 ps (`make check-views-sdc`, on r14's layout) | r14 |
-| Timing models against sign-off | within 1 ps | func, shift and capture at SS, TT and FF: every port within 0.24 ps of a flat timing of the layout, which is within 0.86 ps of sign-off's (`make check-views-lib`, on r14's layout and sign-off; on r16's see its record) | r14 |
+| Hand-off SDCs against sign-off | within 1 ps | every mode and corner within 0.47 ps, every endpoint within 0.861 ps (`make check-views-sdc`) | r16 |
+| Timing models against sign-off | within 1 ps | func, shift and capture at SS, TT and FF: every port within 0.77 ps of a flat timing of the layout (0.24 ps on r14's), which is within 0.86 ps of sign-off's (`make check-views-lib`) | r16 |
 
 ## Releases
 
