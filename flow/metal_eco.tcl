@@ -352,6 +352,13 @@ proc write_session { } {
   }
   puts "metal_eco: dont_touch set again on $kept spare cells, [llength $taken] taken"
 
+  # DEF reads a LOCKED cell back as FIRM.
+  set locked [list_file $::env(METAL_LOCKED)]
+  foreach name $locked {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  puts "metal_eco: [llength $locked] cells LOCKED again"
+
   set expected [split [string trimright [read_text $::env(METAL_CONNECTIONS)] "\n"] "\n"]
   set written [connections $block]
   if { $written ne $expected } {
@@ -1062,6 +1069,13 @@ foreach name [dict keys $touched] {
 puts "metal_eco: [dict size $touched] nets changed ([join [lsort [dict keys $touched]]]), $pins pins"
 write_text $work/taken.txt "[join $taken \n]\n"
 write_text $work/connections.txt "[join [connections $block] \n]\n"
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    lappend locked [$inst getName]
+  }
+}
+write_text $work/locked.txt "[join $locked \n]\n"
 write_def $work/patched.def
 
 set patched [read_text $work/patched.def]
@@ -1282,6 +1296,7 @@ set ::env(METAL_STEP) write
 set ::env(METAL_DEF) $work/final.def
 set ::env(METAL_TAKEN) $work/taken.txt
 set ::env(METAL_CONNECTIONS) $work/connections.txt
+set ::env(METAL_LOCKED) $work/locked.txt
 set ::env(METAL_ODB) $metal_results/6_1_fill.odb
 set ::env(METAL_WRITTEN_DEF) $work/written.def
 exec $openroad -exit -no_init -no_splash -threads 1 [info script] > $metal_logs/metal_write.log 2>@1

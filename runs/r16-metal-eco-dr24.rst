@@ -165,7 +165,13 @@ spare at an even place in the instance order, where the case swaps). The case no
 leaves dont_touch cells alone and fails the check as it must (SLVT share 44.15%);
 that case and the spare cases were run again on their own and passed.
 
+The taps and SRAMs came out of the DEF round trip FIRM where 1.2 has them LOCKED;
+their places were unchanged, as [frozen] placement and base_layers show, but the
+status differed. The write session now sets LOCKED again on the 3,742 cells that
+carry it in 1.2. ``make metal`` was run again with that change after the sign-off
+above: the views it gives are byte for byte the committed ones, and ``signoff run
+--only frozen,rebuilt,placement`` passed on the new database (19, 15 and 4 items).
+The rest of sign-off was not run again on it.
+
 Not done here: the release run of 1.3 from a clean checkout with ``--release``. The
-taps and SRAMs come out of the DEF round trip FIRM where 1.2 has them LOCKED; their
-places are unchanged, as [frozen] placement and base_layers show, but the status
-differs. The DRC deck ran on 50 of the die's 247 windows, as in every run.
+DRC deck ran on 50 of the die's 247 windows, as in every run.

@@ -124,9 +124,10 @@ Open or not done:
   commits (2589324, 95fdc78 and 368b65d); signoff/kluang_xce_spare.toml,
   signoff/kluang_xce_eco.toml and signoff/kluang_xce.toml have no views items, so
   `VARIANT=spare`, `VARIANT=eco` and `VARIANT=base` still sign off.
-* flow/metal_eco.tcl's DEF round trip leaves the taps and SRAMs FIRM where 1.2 has
-  them LOCKED. Their places are unchanged ([frozen] placement and base_layers), only
-  the status differs.
+* flow/metal_eco.tcl now sets the taps and SRAMs LOCKED again after its DEF round
+  trip, as 1.2 has them. r16's full sign-off ran before that change; on the database
+  with it, the views equal the committed ones and frozen, rebuilt and placement pass,
+  and the rest of sign-off has not been run again (r16 record).
 * With the inverter of group r2_c2 taken, the inverter reach with any one more group
   used up is 29.13 um, against the bound of 30 um (24.54 um on 1.2).
 * The spare bound of 30 um holds with any one group used up (24.54 um worst), but not
