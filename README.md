@@ -79,7 +79,7 @@ The repository holds branch main only, so the releases are listed here.
 | 1.0 | 0051abb (run r09) | 43d1cd8 | [r09](runs/r09-third-signoff.rst), [r09 release](runs/r09-release.rst) | SIGNOFF PASS with --release (30 checks), on r09's own build folder | A clean rebuild of 43d1cd8 failed the rebuilt check on the three SDC views: their provenance line hashed the database, the netlist named a net after the checkout's path, and GDS and SPEF carried write dates. Fixed in 1.0.1. |
 | 1.0.1 | f3179ca (run r10; inputs equal to 368b65d's) | 368b65d | [r10](runs/r10-release-1.0.1.rst) | SIGNOFF PASS from a clean checkout of 368b65d with an empty build folder: `make signoff` (30 checks, every own check passing) and `--release` (30 checks) | DR-21 (the fe and proc clock controllers' reset), DR-22 (lane register distance) |
 | 1.1 | 95fdc78 (run r12, the DR-21 ECO on 1.0.1's layout) | 95fdc78 | [r12](runs/r12-eco-dr21-closed.rst), [r13](runs/r13-release-1.1.rst) | SIGNOFF PASS from a clean checkout of 95fdc78 with an empty build folder (run r13): `make signoff` (31 checks, every own check passing) and `signoff run signoff/kluang_xce_eco.toml --release` (31 checks); GDS, netlist and SPEF equal to r12's | DR-22, the items below |
-| 1.2 | the commit that adds the r14 record (run r14, spare cells on 1.1's layout) | 2589324 (nine timing models added to the views) | [r14](runs/r14-spares.rst) | SIGNOFF PASS of signoff/kluang_xce_spare.toml in the working checkout on a build folder rebuilt from empty (run r14; every own check passing); the release run from a clean checkout (r15) was started this session and is not recorded yet | DR-22, the items below |
+| 1.2 | the commit that adds the r14 record (run r14, spare cells on 1.1's layout) | 2589324 (nine timing models added to the views) | [r14](runs/r14-spares.rst), [r15](runs/r15-release-1.2.rst) | SIGNOFF PASS from a clean clone with an empty build folder (run r15: layout stages from e90b6cb, then at 2589324, which changes no stage input, `make signoff` (30 checks, every own check passing) and `signoff run signoff/kluang_xce_spare.toml --release` (30 checks)); GDS, netlist and SPEF equal to r14's; the lock check was not applicable there (the clone stood away from the lock) and passed in the working checkout | DR-22, the items below |
 | 1.3 | the commit that adds the r16 record (run r16, DR-24 in metal on 1.2's spares; masks M1, V1, M2, V2 and M3 new, every base layer and V0, V3 to M9 held) | same commit | [r16](runs/r16-metal-eco-dr24.rst) | SIGNOFF PASS of signoff/kluang_xce_metal.toml in the working checkout (run r16; every own check passing); the release run from a clean checkout with `--release` is not yet made | DR-22, the items below |
 
 ## What is closed and what is open
@@ -118,8 +118,8 @@ drop and the gate-level failure from a random start.
 Open or not done:
 
 * Release 1.3 is signed off in the working checkout (r16) but its release run from a
-  clean checkout with `--release` has not been made. Release 1.2's release run (r15)
-  was started from a clean checkout this session and is not recorded here yet.
+  clean checkout with `--release` has not been made (a clean build to 1.3 takes about
+  six and a half hours on this machine).
 * views/ holds 1.3's views. The views of 1.2, 1.1 and 1.0.1 stand at their release
   commits (2589324, 95fdc78 and 368b65d); signoff/kluang_xce_spare.toml,
   signoff/kluang_xce_eco.toml and signoff/kluang_xce.toml have no views items, so
