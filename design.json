@@ -89,7 +89,8 @@
       "+test=overflow",
       "+test=scan",
       "+test=requests",
-      "+test=registers"
+      "+test=registers",
+      "+test=stopped_fe"
     ]
   },
   "spec": "doc/plan.rst",

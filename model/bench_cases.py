@@ -621,8 +621,56 @@ def build_registers():
     return run
 
 
+# fe_clk stopped after a host reset and across a configuration write
+
+def outdated_places(config, words, first, last):
+    """Bins that edges from words first to last - 1 reach when formed with an outdated configuration."""
+    banks = xce.Banks()
+    for edge in xce.form_edges(config, words):
+        if first <= edge.word < last:
+            banks.add(edge)
+    return banks.touched()
+
+
+def build_stopped_fe():
+    run = RunFiles("stopped_fe")
+    rng = random.Random(10010)
+    before = xce.Config(victim=3, prbs=random_prbs(rng),
+                        slots=[(0, 4), (1, -6), (2, 0), (4, 11), (5, -17), (6, 29), (7, -2)], edge_limit=40)
+    default = xce.Config()
+    written = xce.Config(victim=6)
+
+    # The host reset starts at word 40 of the interrupted stream and fe_clk stops 34 to 52
+    # words later, so the words left in fe's pipeline lie between 64 and 95.
+    reset_word = 40
+    first = stream(before, 10100, lambda traffic: traffic.prbs(40))
+    run.add_case("before", before, run.add_stream(first.words), edges=first.victim_edges())
+    interrupted = stream(before.with_limit(xce.EDGE_LIMIT_MAX), 10200, lambda traffic: traffic.prbs(120))
+    window = (reset_word + 24, reset_word + 56)
+    run.add_case("reset_interrupted", before.with_limit(xce.EDGE_LIMIT_MAX), run.add_stream(interrupted.words),
+                 edges=interrupted.victim_edges(), aux=(reset_word,) + window)
+    after = stream(default, 10300, lambda traffic: (traffic.prbs(6), traffic.hold(24, [13])))
+    result = acquire(default, (default, after.words))
+    outdated = outdated_places(before, interrupted.words, *window)
+    run.add_case("default_after", default, run.add_stream(after.words),
+                 exact_checks(result.banks, outdated, zero_sample=len(outdated)), edges=after.victim_edges())
+
+    # fe_clk stops at word 60 of the stream, before the VICTIM write
+    stop_word = 60
+    held = stream(default, 10400, lambda traffic: traffic.prbs(100))
+    window = (stop_word - 10, stop_word + 4)
+    run.add_case("write_interrupted", default, run.add_stream(held.words), edges=held.victim_edges(),
+                 aux=(stop_word,) + window)
+    written_after = stream(written, 10500, lambda traffic: (traffic.prbs(6), traffic.hold(24, [21])))
+    result = acquire(written, (written, written_after.words))
+    outdated = outdated_places(default, held.words, *window)
+    run.add_case("victim_after", written, run.add_stream(written_after.words),
+                 exact_checks(result.banks, outdated, zero_sample=len(outdated)), edges=written_after.victim_edges())
+    return run
+
+
 BUILDERS = (build_workload, build_resets, build_short_resets, build_reconfig, build_prbs, build_overflow,
-            build_scan, build_requests, build_registers)
+            build_scan, build_requests, build_registers, build_stopped_fe)
 
 
 def main():

@@ -216,6 +216,7 @@ class BusImage(unittest.TestCase):
         self.assertEqual(registers[xce.SLOT_BASE], 0x2000)
         self.assertEqual(registers[xce.SLOT_BASE + 5], 0x2505)
         self.assertEqual(xce.Config().slot_register(2), 3)
+        self.assertEqual(xce.PARAMS_VALUE, 0x207)
 
 
 if __name__ == "__main__":

@@ -17,6 +17,7 @@ module acquisition_control (
   input  wire        host_reset,
   input  wire [20:0] cfg_edge_limit,
   input  wire        cfg_load,
+  input  wire        fe_ready,
   input  wire        read_hold,
   input  wire        read_refused,
   output wire        accept,
@@ -59,7 +60,11 @@ module acquisition_control (
   reg [2:0]  drain_count;
   reg [20:0] drop_base;
 
-  wire arm_accept = arm_request & ~clearing & ~running & config_ready;
+  // CONFIG_READY: proc holds its copy of the configuration, and fe holds the host's
+  // (fe_ready, from the host domain through a synchronizer). After a host or fe reset
+  // and during a load into fe, an arm waits for both.
+  wire config_held = config_ready & fe_ready;
+  wire arm_accept = arm_request & ~clearing & ~running & config_held;
   wire end_request = stop_request | abort_request;
   wire live = (clearing | running) & ~ended;
   wire end_now = live & end_request;
@@ -201,7 +206,7 @@ module acquisition_control (
     end
   end
 
-  assign status = {config_ready, refused_flag, aborted_flag, stopped_flag, limit_flag, done, running, clearing};
+  assign status = {config_held, refused_flag, aborted_flag, stopped_flag, limit_flag, done, running, clearing};
   assign acq_done = done;
 
 endmodule

@@ -27,6 +27,7 @@ module host_registers #(
   input  wire                    fe_load_busy,
   input  wire                    fe_loaded,
   input  wire                    fe_in_reset,
+  output reg                     fe_holds_config,
   output wire                    proc_load_start,
   input  wire                    proc_load_busy,
   input  wire                    proc_in_reset,
@@ -55,6 +56,7 @@ module host_registers #(
   localparam [2:0]  PROC_WAIT    = 3'd6;
 
   localparam [31:0] ID_VALUE     = 32'h4B584345;
+  localparam [3:0]  LAYOUT_REVISION = 4'd2;
   localparam [15:0] STATUS       = 16'h0003;
   localparam [15:0] EDGE_LIMIT   = 16'h0004;
   localparam [15:0] VICTIM       = 16'h0008;
@@ -113,6 +115,7 @@ module host_registers #(
     end
     if (is_params) begin
       local_rdata = AGGRESSORS;
+      local_rdata[11:8] = LAYOUT_REVISION;
     end
     if (is_edge_limit) begin
       local_rdata[20:0] = cfg_edge_limit;
@@ -183,6 +186,17 @@ module host_registers #(
   assign proc_load_start = proc_dirty && !proc_in_reset && !proc_load_busy;
   assign fe_current = !fe_dirty && fe_loaded && !fe_load_busy;
   assign proc_current = !proc_dirty && !proc_in_reset && !proc_load_busy;
+
+  // fe holds the host's configuration: loaded since its last reset, with no write
+  // since and no load under way. The level is a flop for proc's synchronizer, and it
+  // falls at the edge that writes a register of fe's copy.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fe_holds_config <= 1'b0;
+    end else begin
+      fe_holds_config <= fe_current && !fe_write;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -62,6 +62,8 @@ module kluang_xce #(
   wire                    fe_cfg_load;
   wire                    fe_cfg_loaded;
   wire                    fe_loaded;
+  wire                    fe_holds_config;
+  wire                    fe_config_ready;
   wire                    proc_load_start;
   wire                    proc_load_busy;
   wire                    proc_cfg_load;
@@ -213,6 +215,7 @@ module kluang_xce #(
     .fe_load_busy    (fe_load_busy),
     .fe_loaded       (fe_loaded),
     .fe_in_reset     (~fe_running),
+    .fe_holds_config (fe_holds_config),
     .proc_load_start (proc_load_start),
     .proc_load_busy  (proc_load_busy),
     .proc_in_reset   (~proc_running),
@@ -246,6 +249,13 @@ module kluang_xce #(
     .clk      (host_clock),
     .data_in  (fe_cfg_loaded),
     .data_out (fe_loaded)
+  );
+
+  // proc accepts an arm only while fe holds the host's configuration
+  sync_bits u_fe_config_sync (
+    .clk      (proc_clock),
+    .data_in  (fe_holds_config),
+    .data_out (fe_config_ready)
   );
 
   load_crossing u_proc_load (
@@ -346,6 +356,7 @@ module kluang_xce #(
     .host_reset      (~host_running),
     .cfg_edge_limit  (cfg_edge_limit),
     .cfg_load        (proc_cfg_load),
+    .fe_config_ready (fe_config_ready),
     .req_valid       (req_valid),
     .req_write       (request_write),
     .req_addr        (request_address),

@@ -1,8 +1,10 @@
 // Four-phase register request from the host domain into proc. The host holds
 // address, data and a request level, and proc issues one req_valid for it, holds
 // the response and raises the answer level until the request falls. A request
-// withdrawn by a host reset while proc works on it gets no answer, and a proc
-// reset drops the request, which proc issues again once it holds its configuration.
+// withdrawn by a host reset while proc works on it gets no answer. A proc reset
+// before the answer drops the request, which proc issues again once it holds its
+// configuration; an answer given before the reset stays, with its response held,
+// until the host withdraws the request.
 module request_crossing (
   input  wire        host_clk,
   input  wire        host_rst_n,
@@ -60,7 +62,7 @@ module request_crossing (
       req_valid <= 1'b0;
       waiting <= 1'b0;
       withdrawn <= 1'b0;
-      answer <= 1'b0;
+      answer <= answer & request_sync;
     end else begin
       req_valid <= issue;
 

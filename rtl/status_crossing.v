@@ -1,7 +1,9 @@
 // Snapshot of one fe status word (LOCK or ERRORS_i) for the host. The host holds
 // the word's select and a request level; fe copies the selected word into a held
 // register in the cycle it answers, and the host reads it once the answer arrives.
-// fe gives no answer while it is in reset.
+// fe gives no new answer while it is in reset. An answer given before the reset
+// stays, with its word held, until the host withdraws the request, so the host
+// takes that word whenever it sees the answer.
 module status_crossing (
   input  wire         host_clk,
   input  wire         host_rst_n,
@@ -50,7 +52,7 @@ module status_crossing (
 
   always @(posedge dest_clk) begin
     if (!dest_rst_n) begin
-      answer <= 1'b0;
+      answer <= answer & request_sync;
     end else begin
       answer <= request_sync;
     end
@@ -58,7 +60,7 @@ module status_crossing (
 
   // select[3] picks LOCK, else select[2:0] is the lane of ERRORS_i
   always @(posedge dest_clk) begin
-    if (request_sync && !answer) begin
+    if (dest_rst_n && request_sync && !answer) begin
       if (select[3]) begin
         status_data <= {8'd0, lane_lock};
       end else begin

@@ -56,8 +56,8 @@ reason = "Gray count of dropped victim edges and the fe reset level, into proc; 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fe_load.request", "u_fe_load.answer", "u_proc_load.request", "u_proc_load.answer", "u_fe_status.request", "u_fe_status.answer", "u_proc_request.request", "u_proc_request.answer", "u_fe_core.loaded"]
-reason = "request and answer levels of the configuration load, status snapshot and register request handshakes, and the fe configuration-loaded level"
+from = ["u_fe_load.request", "u_fe_load.answer", "u_proc_load.request", "u_proc_load.answer", "u_fe_status.request", "u_fe_status.answer", "u_proc_request.request", "u_proc_request.answer", "u_fe_core.loaded", "u_host.fe_holds_config"]
+reason = "request and answer levels of the configuration load, status snapshot and register request handshakes, the fe configuration-loaded level, and the host's level that fe holds its configuration, which gates arms in proc"
 
 [[crossing]]
 scheme = "synchroniser"

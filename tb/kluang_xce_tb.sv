@@ -50,6 +50,8 @@ module kluang_xce_tb;
   localparam logic [15:0] ERRORS_BASE = 16'h0020;
   localparam logic [15:0] BIN_BASE = 16'h8000;
   localparam logic [31:0] ID_VALUE = 32'h4B584345;
+  localparam logic [31:0] LAYOUT_REVISION = 32'd2;
+  localparam logic [31:0] PARAMS_VALUE = (LAYOUT_REVISION << 8) | AGGRESSORS;
   localparam logic [31:0] EDGE_LIMIT_MAX = 32'h001FFFFF;
 
   // STATUS bits
@@ -1794,7 +1796,7 @@ module kluang_xce_tb;
 
     // reset values
     expect_register(ID, ID_VALUE);
-    expect_register(PARAMS, AGGRESSORS);
+    expect_register(PARAMS, PARAMS_VALUE);
     expect_register(CTRL, 32'h0);
     expect_register(STATUS, CONFIG_READY, 32'hFFFFFFFF, "after power-on");
     expect_register(EDGE_LIMIT, EDGE_LIMIT_MAX);
@@ -1831,7 +1833,7 @@ module kluang_xce_tb;
     write_register(ERRORS_BASE + 16'd3, 32'hFFFFFFFF);
     write_register(STATUS, 32'hFFFFFC00);
     expect_register(ID, ID_VALUE);
-    expect_register(PARAMS, AGGRESSORS);
+    expect_register(PARAMS, PARAMS_VALUE);
     expect_register(EDGE_COUNT, 32'h0);
     expect_register(DROP_COUNT, 32'h0);
     expect_register(LOCK, 32'h0);
@@ -1905,6 +1907,141 @@ module kluang_xce_tb;
     expect_register(STATUS, 32'h0, 32'hFFFFFC00, "reserved STATUS bits");
   endtask
 
+  // fe_clk stopped while fe still holds an outdated configuration
+  task automatic watch_arm_while_stopped(input string what);
+    wait (fe_clock_held);
+    while (fe_clock_held) begin
+      @(negedge proc_clk);
+      if (fe_clock_held && !acq_done) begin
+        fail($sformatf("%s: arm accepted at %0.1f ns with fe_clk stopped", what, $realtime));
+        break;
+      end
+    end
+  endtask
+
+  task automatic watch_status_while_stopped(input string what);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    wait (fe_clock_held);
+    while (fe_clock_held) begin
+      read_register(STATUS, status);
+      if (fe_clock_held) begin
+        reads++;
+        if (status & (CONFIG_READY | CLEARING | RUNNING)) begin
+          fail($sformatf("%s: STATUS %03h with fe_clk stopped", what, status));
+          break;
+        end
+      end
+    end
+    if (reads == 0)
+      fail($sformatf("%s: no STATUS read completed with fe_clk stopped", what));
+  endtask
+
+  // acq_arm stays high until the arm is taken
+  task automatic release_arm_when_accepted(input string what);
+    realtime deadline;
+    deadline = $realtime + 5000.0;
+    while (acq_done && $realtime < deadline)
+      @(negedge proc_clk);
+    acq_arm = 1'b0;
+    last_arm_request = $realtime;
+    if (acq_done)
+      fail($sformatf("%s: the held arm was not accepted within 5 us of fe_clk running again", what));
+  endtask
+
+  task automatic check_stop_word(input int index, input int stop_word);
+    if (stop_word < case_word(index, F_AUX1) + 8 || stop_word > case_word(index, F_AUX2) - 2)
+      fail($sformatf("%s: fe_clk stopped at word %0d, outside the window %0d to %0d that the model checks",
+                     case_label(index), stop_word, case_word(index, F_AUX1), case_word(index, F_AUX2)));
+  endtask
+
+  task automatic acquire_after_stop(input int index);
+    wait_running();
+    play_case(index);
+    drain();
+    pulse_stop();
+    wait_done();
+    check_end(STOPPED, case_word(index, F_EDGES), 0, case_label(index));
+    check_bins(index);
+  endtask
+
+  task automatic test_stopped_fe();
+    logic [31:0] value;
+    bit completed;
+    int stop_word;
+    realtime restarted;
+    realtime acknowledged;
+    realtime delays [3];
+    string what;
+    delays = '{0.0, 4.1, 7.9};
+    load_run_files("stopped_fe");
+    power_on();
+
+    // host reset with acq_arm held from its fourth cycle, fe_clk stopped 0 to 8 ns after release
+    foreach (delays[trial]) begin
+      what = $sformatf("fe_clk stopped %0.1f ns after a host reset", delays[trial]);
+      configure(0);
+      acquire_case(0, trial % 2 == 0, 1'b0);
+      play_case_background(1);
+      wait_word(1, case_word(1, F_AUX0));
+      @(negedge host_clk);
+      host_rst_n = 1'b0;
+      repeat (3) @(negedge host_clk);
+      @(negedge proc_clk);
+      acq_arm = 1'b1;
+      last_arm_request = $realtime;
+      @(negedge host_clk);
+      host_rst_n = 1'b1;
+      #(delays[trial]);
+      stop_word = play_pointer - case_word(1, F_STIM_START);
+      stop_play();
+      fork
+        hold_fe_clock(2000.0);
+        watch_arm_while_stopped(what);
+        watch_status_while_stopped(what);
+      join
+      check_stop_word(1, stop_word);
+      release_arm_when_accepted(what);
+      acquire_after_stop(2);
+    end
+
+    // VICTIM written with fe_clk stopped and acq_arm held
+    what = "VICTIM written with fe_clk stopped";
+    play_case_background(3);
+    wait_word(3, case_word(3, F_AUX0));
+    stop_word = play_pointer - case_word(3, F_STIM_START);
+    stop_play();
+    fork
+      begin
+        hold_fe_clock(2000.0);
+        restarted = $realtime;
+      end
+      watch_arm_while_stopped(what);
+      begin
+        #(20.0);
+        host_transfer(1'b1, VICTIM, case_word(4, F_VICTIM), value, completed);
+        acknowledged = $realtime;
+      end
+      begin
+        // the arm is raised once the host register holds the new victim
+        #(20.0);
+        wait (host_req);
+        repeat (4) @(negedge host_clk);
+        @(negedge proc_clk);
+        acq_arm = 1'b1;
+        last_arm_request = $realtime;
+      end
+    join
+    check_stop_word(3, stop_word);
+    if (!completed || acknowledged < restarted)
+      fail($sformatf("%s: completed %0d at %0.1f ns, fe_clk ran again at %0.1f ns", what, completed, acknowledged,
+                     restarted));
+    release_arm_when_accepted(what);
+    acquire_after_stop(4);
+    expect_register(VICTIM, case_word(4, F_VICTIM), 32'hFFFFFFFF, what);
+  endtask
+
   // watchdog and dispatch
   initial begin : run
     real period_ns;
@@ -1962,6 +2099,7 @@ module kluang_xce_tb;
       "scan": test_scan();
       "requests": test_requests();
       "registers": test_registers();
+      "stopped_fe": test_stopped_fe();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -3,6 +3,8 @@
 module host_port_tb;
 
   localparam AGGRESSORS = 6;
+  localparam LAYOUT_REVISION = 2;
+  localparam PARAMS_VALUE = LAYOUT_REVISION * 256 + AGGRESSORS;
   localparam HOST_HALF_PS = 4000;
   localparam RESET_PS = 32000;
   localparam LOCK_PATTERN = 8'hA5;
@@ -235,7 +237,7 @@ module host_port_tb;
     begin
       local_value = 32'd0;
       if (where == 16'h0000) local_value = 32'h4B584345;
-      if (where == 16'h0001) local_value = AGGRESSORS;
+      if (where == 16'h0001) local_value = PARAMS_VALUE;
       if (where == 16'h0004) local_value = model_limit;
       if (where == 16'h0008) local_value = model_victim;
       if (where == 16'h0009) local_value = model_prbs;
@@ -470,7 +472,7 @@ module host_port_tb;
     begin
       step = 1;
       read_expect(16'h0000, 32'h4B584345, 2);
-      read_expect(16'h0001, AGGRESSORS, 2);
+      read_expect(16'h0001, PARAMS_VALUE, 2);
       read_expect(16'h0004, 32'h001FFFFF, 2);
       read_expect(16'h0008, 32'd0, 2);
       read_expect(16'h0009, 32'd0, 2);
@@ -487,7 +489,7 @@ module host_port_tb;
       access(1'b1, 16'h0000, 32'd0);
       access(1'b1, 16'h0001, 32'd0);
       read_expect(16'h0000, 32'h4B584345, 2);
-      read_expect(16'h0001, AGGRESSORS, 2);
+      read_expect(16'h0001, PARAMS_VALUE, 2);
       check_shadows;
 
       step = 3;
@@ -588,8 +590,8 @@ module host_port_tb;
       wait_host(4);
       if (dut.u_proc_core.arms != count_before + 1) fail("held request taken as new");
       count_before = acks;
-      read_expect(16'h0001, AGGRESSORS, 2);
-      read_expect(16'h0001, AGGRESSORS, 2);
+      read_expect(16'h0001, PARAMS_VALUE, 2);
+      read_expect(16'h0001, PARAMS_VALUE, 2);
       wait_host(4);
       if (acks != count_before + 2) fail("acknowledge count");
     end

@@ -14,6 +14,7 @@ module proc_core #(
   input  wire                     host_reset,
   input  wire [20:0]              cfg_edge_limit,
   input  wire                     cfg_load,
+  input  wire                     fe_config_ready,
   input  wire                     req_valid,
   input  wire                     req_write,
   input  wire [15:0]              req_addr,

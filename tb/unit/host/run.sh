@@ -43,6 +43,19 @@ run_port fe700_seed3 +fe_period_ps=1429 +seed=3
 run_port slower_clocks +fe_period_ps=7000 +proc_period_ps=6000 +remote_limit=40 +seed=4
 run_port slow_clocks +fe_period_ps=12000 +proc_period_ps=12000 +remote_limit=80 +seed=5
 
+# status and proc request crossings with a destination reset between the answer and the host's capture
+rm -f "$build/crossing_reset.vvp"
+iverilog -g2005 -o "$build/crossing_reset.vvp" tb/unit/host/crossing_reset_tb.v rtl/sync_bits.v \
+  rtl/status_crossing.v rtl/request_crossing.v > "$build/crossing_reset.log" 2>&1 &&
+  vvp -n "$build/crossing_reset.vvp" >> "$build/crossing_reset.log" 2>&1
+if tail -n 3 "$build/crossing_reset.log" | grep -q "^BENCH PASS$" && ! grep -q "FAIL" "$build/crossing_reset.log"; then
+  grep '^crossing resets' "$build/crossing_reset.log"
+else
+  grep "FAIL\|rror" "$build/crossing_reset.log" | head -n 5
+  echo "FAIL: crossing resets, log in $build/crossing_reset.log"
+  status=1
+fi
+
 # top with the real cores, four-state
 if [ -f rtl/fe_core.v ] && [ -f rtl/edge_fifo.v ] && [ -f rtl/proc_core.v ]; then
   if verilator --lint-only -Wall -Wno-DECLFILENAME --top-module kluang_xce rtl/*.v rtl/macros/*.v tb/cells/asap7_cells.v > "$build/lint_top.log" 2>&1; then

@@ -20,6 +20,7 @@ module proc_core_tb;
   reg              host_reset = 1'b0;
   reg [20:0]       cfg_edge_limit = 21'd0;
   reg              cfg_load = 1'b0;
+  reg              fe_config_ready = 1'b1;
   reg              req_valid = 1'b0;
   reg              req_write = 1'b0;
   reg [15:0]       req_addr = 16'd0;
@@ -43,6 +44,7 @@ module proc_core_tb;
     .host_reset      (host_reset),
     .cfg_edge_limit  (cfg_edge_limit),
     .cfg_load        (cfg_load),
+    .fe_config_ready (fe_config_ready),
     .req_valid       (req_valid),
     .req_write       (req_write),
     .req_addr        (req_addr),
@@ -155,6 +157,8 @@ module proc_core_tb;
 
   // Reference of the acquisition sequence. Pin and CTRL requests act in the
   // cycle after they are sampled, like the fifo_peer_reset and host_reset levels.
+  // fe_config_ready already comes from a proc register, so it gates arms and
+  // CONFIG_READY in the cycle it is sampled.
   reg        model_arm = 1'b0;
   reg        model_stop = 1'b0;
   reg        model_abort = 1'b0;
@@ -179,7 +183,7 @@ module proc_core_tb;
   integer    accepted_total = 0;
   integer    arms_total = 0;
 
-  wire [7:0] model_status = {model_ready, model_refused, model_aborted, model_stopped,
+  wire [7:0] model_status = {model_ready & fe_config_ready, model_refused, model_aborted, model_stopped,
                              model_limit, model_done, model_running, model_clearing};
   wire ctrl_write = req_valid & req_write & (req_addr == 16'h0002);
   wire bin_request = req_valid & ~req_write & req_addr[15];
@@ -200,7 +204,7 @@ module proc_core_tb;
     now_busy = now_clearing | now_running;
     now_live = now_busy & ~now_ended;
     now_end = model_stop | model_abort;
-    now_arm = model_arm & ~now_busy & model_ready;
+    now_arm = model_arm & ~now_busy & model_ready & fe_config_ready;
     if (!rst_n) begin
       model_clearing = 1'b0;
       model_running = 1'b0;
@@ -591,12 +595,15 @@ module proc_core_tb;
       hot[slot] = $random(seed);
     end
 
-    // fault injection shows that the checks see a missing forward or a late stop
+    // fault injection shows that the checks see a missing forward, a late stop or an ungated arm
     if (fault == "forward") begin
       force dut.g_slot[2].u_bank_b.take_older = 1'b0;
     end
     if (fault == "drain") begin
       force dut.u_control.drain_count = 3'd0;
+    end
+    if (fault == "fe_ready") begin
+      force dut.u_control.fe_ready = 1'b1;
     end
 
     // reset, and an arm before any configuration is ignored
@@ -776,7 +783,43 @@ module proc_core_tb;
     stop_offers;
     read_all_bins;
 
-    if (accepted_total < 3000 || arms_total != 12 || refused_reads < 2) begin
+    // arms wait while fe lacks the host's configuration, and a held arm is taken when it arrives
+    @(negedge clk);
+    fe_config_ready = 1'b0;
+    idle(4);
+    register_read(16'h0003, {24'd0, model_status});
+    if (dut.status[7] !== 1'b0) begin
+      fail("CONFIG_READY with fe_config_ready low");
+    end
+    pulse_arm;
+    register_write(16'h0002, 32'h1);
+    load_config(21'd400);
+    pulse_arm;
+    register_write(16'h0002, 32'h1);
+    offer_random = 1'b1;
+    acq_arm = 1'b1;
+    idle(60);
+    register_read(16'h0003, {24'd0, model_status});
+    if (dut.status[7] !== 1'b0 || dut.status[1:0] !== 2'b00 || !acq_done) begin
+      fail("arm accepted with fe_config_ready low");
+    end
+    @(negedge clk);
+    fe_config_ready = 1'b1;
+    wait_cycles = 0;
+    while (!dut.status[0] && wait_cycles < 10) begin
+      @(negedge clk);
+      wait_cycles = wait_cycles + 1;
+    end
+    if (!dut.status[0] || !dut.status[7]) begin
+      fail("held arm not accepted after fe_config_ready rose");
+    end
+    acq_arm = 1'b0;
+    wait_done;
+    expect_end(DONE | LIMIT, 21'd400);
+    stop_offers;
+    read_some_bins(50);
+
+    if (accepted_total < 3000 || arms_total != 13 || refused_reads < 2) begin
       fail("stimulus coverage");
     end
     $display("arms %0d, edges accumulated %0d, requests %0d, bin reads %0d, refused %0d",

@@ -2,7 +2,7 @@
 # Proc unit testbenches on Icarus and Verilator; the fault runs must fail
 set -u
 cd "$(dirname "$0")/../../.."
-build=build/proc-dev/unit
+build=${PROC_BUILD:-build/proc-dev/unit}
 mkdir -p $build
 status=0
 
@@ -27,7 +27,7 @@ for bench in tie_squarer bin_bank proc_core; do
     echo "WRONG   $bench: Icarus build failed"
     status=1
   fi
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-INITIALDLY --top-module ${bench}_tb \
+  if ! verilator --binary --timing -j ${PROC_JOBS:-4} -Wno-fatal -Wno-lint -Wno-INITIALDLY --top-module ${bench}_tb \
       -Mdir $build/$bench tb/unit/proc/${bench}_tb.v $rtl > $build/$bench.verilator.log 2>&1; then
     echo "WRONG   $bench: Verilator build failed"
     status=1
@@ -48,7 +48,7 @@ for fault in result oldest; do
   check fail icarus_bin_bank_fault_$fault vvp -n $build/bin_bank.vvp +fault=$fault
   check fail verilator_bin_bank_fault_$fault $build/bin_bank/Vbin_bank_tb +fault=$fault
 done
-for fault in forward drain; do
+for fault in forward drain fe_ready; do
   check fail icarus_proc_core_fault_$fault vvp -n $build/proc_core.vvp +fault=$fault
   check fail verilator_proc_core_fault_$fault $build/proc_core/Vproc_core_tb +fault=$fault
 done
