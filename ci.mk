@@ -1,75 +1,49 @@
 # Continuous integration targets, included by the Makefile
 
-# continuous integration: the function checks of the design handed over (release 1.3's
-# patched sources) beside the flow through placement, then the early sign-off and the
-# flow's and project's own checks on the placed database
+# continuous integration: the function checks of rtl/ beside the flow through placement,
+# then the early sign-off and the flow's and project's own checks on the placed database
 CI_OUT = $(WORK_HOME)/ci
 CI_STEPS = $(CI_OUT)/steps.txt
 STEP = scripts/ci_step.sh $(CI_STEPS)
 CI_MAKE = $(MAKE) --no-print-directory
-.PHONY: ci-function ci-rtl ci-eco ci-metal ci-place ci-reset-start ci-early ci-scan ci-check-placed ci-check-floorplan ci-layout
+.PHONY: ci-function ci-rtl ci-place ci-reset-start ci-early ci-scan ci-check-placed ci-check-floorplan ci-layout
 
 # The steps run in lanes, targets whose steps run one after another, and the lanes
 # run side by side within 15 threads (counted in brackets):
-#   1. eco-source, metal-source
-#   2. ci-function [4] and ci-rtl [3] in the background, ci-eco [1]
-#   3. ci-place [8], then ci-reset-start [4] and ci-metal [1] once ci-function has ended
-#   4. ci-early [4], ci-scan [4], ci-check-placed [4], ci-check-floorplan [1], ci-layout [2]
-# ci-eco builds the base netlist as well, ahead of ci-place, because two makes that
-# check the same stamps at once would clash on them.
+#   1. ci-function [4] and ci-rtl [3] in the background, ci-place [8]
+#   2. ci-reset-start [4], ci-early [4], ci-scan [4], ci-check-placed [4],
+#      ci-check-floorplan [1] and ci-layout [2], once ci-function and ci-rtl have ended
 # A lane that stops short is counted as one failed step under its own name.
 ci:
 	@rm -rf $(CI_STEPS) $(CI_OUT)/logs; mkdir -p $(CI_OUT)/logs
-	@$(STEP) eco-source $(CI_MAKE) eco-source
-	@$(STEP) metal-source $(CI_MAKE) metal-source
 	@lane() { $(CI_MAKE) $$1 || echo "failed $$1" >> $(CI_STEPS); }; \
-	lane ci-function & function=$$!; \
-	lane ci-rtl & \
-	lane ci-eco; \
-	lane ci-place & \
-	wait $$function; \
-	lane ci-reset-start & lane ci-metal & \
+	lane ci-function & lane ci-rtl & \
+	lane ci-place; \
 	wait; \
-	lane ci-early & lane ci-scan & lane ci-check-placed & lane ci-check-floorplan & lane ci-layout & \
+	lane ci-reset-start & lane ci-early & lane ci-scan & lane ci-check-placed & lane ci-check-floorplan & \
+	lane ci-layout & \
 	wait
 	@$(STEP)
 
 ci-function:
-	@$(STEP) function --needs metal-source signoff run signoff/kluang_xce_metal.toml --only lock,design,bench,coverage,mutants \
+	@$(STEP) function signoff run signoff/kluang_xce.toml --only lock,design,bench,coverage,mutants \
 	  -j 4 --out $(CI_OUT)/function
 
 # RTL checks, each also on its bad inputs
 ci-rtl:
 	@$(STEP) reset-xcheck env RESET_BUILD=$(CI_OUT)/reset scripts/reset_xcheck.sh
-	@$(STEP) reset-xcheck-eco env RESET_BUILD=$(CI_OUT)/reset_eco scripts/reset_xcheck.sh $(ECO_SOURCE)/rtl
 	@$(STEP) reset-cases env RESET_BUILD=$(CI_OUT)/reset_cases tests/cases/reset/run.sh
 	@$(STEP) pulse env PULSE_JOBS=3 PULSE_BUILD=$(CI_OUT)/pulse scripts/pulse_check.sh --rtl
-	@$(STEP) pulse-eco env PULSE_JOBS=3 PULSE_BUILD=$(CI_OUT)/pulse_eco scripts/pulse_check.sh --rtl \
-	  --controller $(ECO_SOURCE)/rtl/clock_controller.v
 	@$(STEP) pulse-cases env PULSE_JOBS=3 $(CI_MAKE) test-pulse-rtl
-	@$(STEP) eco-cases tests/cases/eco/run.sh
-
-# the ECO's netlist comparison against the committed edits
-ci-eco:
-	@$(STEP) eco-edits $(CI_MAKE) eco-edits
-	@$(STEP) eco-edits-committed --needs eco-edits diff eco/dr21_controller_reset.edits.txt $(ECO_RESULTS)/eco_edits.txt
-
-# release 1.3: the spare mapping on its small cases, and the layout revision on 1.1's
-# synthesized netlist (the logic of 1.2 as well), which must fail, and on 1.3's sources
-ci-metal:
-	@$(STEP) reset-xcheck-metal --needs metal-source env RESET_BUILD=$(CI_OUT)/reset_metal scripts/reset_xcheck.sh \
-	  $(METAL_SOURCE)/rtl
-	@$(STEP) metal-eco-cases tests/cases/metal_eco/run.sh
-	@$(STEP) revision-cases --needs eco-edits env REVISION_BUILD=$(CI_OUT)/revision \
-	  tests/cases/revision/run.sh $(ECO_RESULTS)/1_2_yosys.v $(METAL_SOURCE)/rtl
+	@$(STEP) revision-cases env REVISION_BUILD=$(CI_OUT)/revision tests/cases/revision/run.sh rtl
 
 ci-place:
 	@$(STEP) place $(CI_MAKE) place NUM_CORES=8
 
-# power-on reset on the ECO's synthesized netlist beside the released one
+# power-on reset on the synthesized netlist, and on the RTL without the gate reset
 ci-reset-start:
-	@$(STEP) reset-start-cases --needs eco-edits env RESET_START_BUILD=$(CI_OUT)/reset_start \
-	  tests/cases/reset_start/run.sh $(ECO_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v
+	@$(STEP) reset-start-cases --needs place env RESET_START_BUILD=$(CI_OUT)/reset_start \
+	  tests/cases/reset_start/run.sh $(RESULTS)/1_2_yosys.v
 
 ci-early:
 	@$(STEP) early --needs place signoff run signoff/kluang_xce.toml --early $(RESULTS)/3_place.odb \
@@ -104,9 +78,9 @@ ci-layout:
 
 # the project's own checks that run before routing, one lane after another, on the
 # placed database that is already there
-ci-own: $(ECO_SOURCE)/design.json
+ci-own:
 	@rm -rf $(CI_STEPS) $(CI_OUT)/logs; mkdir -p $(CI_OUT)/logs
-	@$(CI_MAKE) ci-rtl ci-eco ci-reset-start ci-scan ci-layout
+	@$(CI_MAKE) ci-rtl ci-reset-start ci-scan ci-layout
 	@$(STEP)
 
 # the pulse check on the broken controllers in tests/cases: each must fail

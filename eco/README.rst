@@ -1,5 +1,17 @@
+ECOs of releases 1.1 to 1.3
+===========================
+
+Release 2.0 is a new layout of rtl/, which holds both patches below, so the ECO and
+metal stages are no longer part of the build or of CI. Their patches, edit lists,
+scripts (flow/eco.tcl, flow/eco_edits.tcl, flow/spares.tcl, flow/metal_eco.tcl,
+scripts/eco/), test cases (tests/cases/eco, tests/cases/metal_eco) and sign-off
+configurations (signoff/kluang_xce_eco.toml, signoff/kluang_xce_spare.toml,
+signoff/kluang_xce_metal.toml) stay as they ran, and the text below describes them at
+commit 1178622, whose Makefile has the targets ``make eco``, ``make spare`` and
+``make metal``.
+
 Functional ECOs
-===============
+---------------
 
 Each patch here changes a copy of the sources (``build/kluang_xce/eco_source``), never
 rtl/ or tb/, so that ``make final`` still rebuilds the start layout, release 1.0.1.

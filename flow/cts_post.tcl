@@ -84,3 +84,6 @@ repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_connect
+
+# spare cells for metal-only fixes, placed into the finished tree's placement
+source [file join [file dirname [info script]] spare_groups.tcl]

@@ -28,8 +28,7 @@ run_check() {
   printf '%-16s %-5s exit %3d  %s\n' "$key" "$verdict" "$status" "$log" | tee -a "$summary"
 }
 
-# The RTL checks read OWN_RTL (the ECO's patched copy of rtl/ for its layout).
-rtl=${OWN_RTL:-$root/rtl}
+rtl=$root/rtl
 
 # The floorplan and the stitch report stay in the base variant's folders.
 base=$(dirname "$results")/base
@@ -48,10 +47,9 @@ done
 run_check cell_mix 10 env DATABASE="$database" openroad -exit -no_init -threads 2 scripts/cell_mix.tcl
 run_check outline 10 env DATABASE="$base/2_floorplan.odb" openroad -exit -no_init -threads 2 scripts/outline.tcl
 
-# spare cells, on a layout that carries them (SPARE_CHECK=1)
-if [ "${SPARE_CHECK:-0}" = 1 ]; then
-  run_check spare_check 20 env DATABASE="$database" openroad -exit -no_init -threads 2 scripts/spare_check.tcl
-fi
+# spare cells and layout revision
+run_check spare_check 20 env DATABASE="$database" openroad -exit -no_init -threads 2 scripts/spare_check.tcl
+run_check revision 10 env REVISION_BUILD="$out/revision" scripts/revision_check.sh "$netlist" 2
 
 # simulations
 run_check pulse_rtl 30 env PULSE_BUILD="$out/pulse_rtl" scripts/pulse_check.sh --rtl --controller "$rtl/clock_controller.v"

@@ -1,12 +1,12 @@
 #!/bin/sh
-# Power-on reset from random starts on a netlist that must pass and on a released one that must fail.
-# Usage: tests/cases/reset_start/run.sh NETLIST RELEASED_NETLIST
+# Power-on reset from random starts on a netlist that must pass and on the RTL without the gate reset, which must fail.
+# Usage: tests/cases/reset_start/run.sh NETLIST
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${RESET_START_BUILD:-$root/build/checks/reset_start}
-if [ $# -ne 2 ]; then
-  echo "usage: tests/cases/reset_start/run.sh NETLIST RELEASED_NETLIST"
+if [ $# -ne 1 ]; then
+  echo "usage: tests/cases/reset_start/run.sh NETLIST"
   exit 2
 fi
 scratch=$(mktemp -d /tmp/reset_start.XXXXXX)
@@ -23,16 +23,21 @@ else
   status=1
 fi
 
-# The released controllers have no gate reset, so some start must see an fe or proc
-# output late: lane_lock or acq_done.
-RESET_START_BUILD=$build/released "$root/scripts/reset_start.sh" "$2" > "$scratch/released.log" 2>&1
+# Controllers without the gate reset (gate_reset_removed.patch), so some start must see
+# an fe or proc output late: lane_lock or acq_done.
+cp -r "$root/rtl" "$scratch/rtl"
+if ! patch -s -p1 -d "$scratch" < "$here/gate_reset_removed.patch"; then
+  echo "gate_reset_removed.patch: FAIL, does not apply to rtl/"
+  exit 1
+fi
+RESET_START_BUILD=$build/released "$root/scripts/reset_start.sh" --rtl "$scratch/rtl" > "$scratch/released.log" 2>&1
 result=$?
 late='^FAIL: start [0-9]*: \(lane_lock\|acq_done\) '
 if [ $result -eq 1 ] && grep -q "$late" "$scratch/released.log"; then
-  echo "$2: fails, as it should ($(grep -m1 "$late" "$scratch/released.log"))"
+  echo "RTL without the gate reset: fails, as it should ($(grep -m1 "$late" "$scratch/released.log"))"
 else
   cat "$scratch/released.log"
-  echo "$2: FAIL, the check exited $result instead of 1 with a late lane_lock or acq_done"
+  echo "RTL without the gate reset: FAIL, the check exited $result instead of 1 with a late lane_lock or acq_done"
   status=1
 fi
 exit $status
