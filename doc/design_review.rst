@@ -185,8 +185,9 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        clock edges at the start of a reset.
      - minor
      - Closed in release 1.1 by a functional ECO on the 1.0.1 layout
-       (eco/dr21_controller_reset.patch): each controller's own reset, or'ed with
-       scan_mode, sets func_enable and clears func_closed and second_pulse at once.
+       (eco/dr21_controller_reset.patch), and in rtl/ from release 2.0: each
+       controller's own reset, or'ed with scan_mode, sets func_enable and clears
+       func_closed and second_pulse at once.
      - scripts/reset_start.sh from 100 random starts: fails on the 1.0.1 final
        netlist in 25 starts (run r10), passes on the ECO's final netlist (run r12);
        the ECO layout's sign-off with [frozen] and equiv, the pulse check, scan shift
@@ -216,14 +217,40 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        software nor the test program can tell which layout it talks to, for instance
        whether DR-21's fix is there.
      - minor
-     - PARAMS[11:8] holds LAYOUT_REVISION, 1 from release 1.3 on
-       (eco/dr24_layout_revision.patch, on release 1.3's own copy of the sources),
-       carried into 1.2's layout as a metal-only ECO on its spare cells. Layouts 1.0
-       to 1.2 read 0 and still can't be told apart by the field.
+     - PARAMS[11:8] holds LAYOUT_REVISION: 1 on release 1.3
+       (eco/dr24_layout_revision.patch, carried into 1.2's layout as a metal-only ECO
+       on its spare cells), 2 on release 2.0, whose rtl/ holds it. Layouts 1.0 to 1.2
+       read 0 and still can't be told apart by the field.
      - scripts/revision_check.sh through tests/cases/revision: fails on 1.1's final
        netlist and passes on the patched RTL; fails on 1.2's final netlist (run r14)
        and passes on 1.3's (run r16). The bench, gate-level runs and equiv of 1.3's
        sign-off (run r16); CI's revision-cases step on every landing.
+   * - DR-25
+     - After a host reset, CONFIG_READY followed proc's own load alone, so with fe_clk
+       stopped just after the release a held arm was accepted while fe still held the
+       old victim and slots. When fe_clk ran again, edges of the old configuration were
+       accumulated, and the bins fit no window of the new configuration's edges. A
+       load into fe waiting for a stopped fe_clk after a configuration write let an arm
+       through the same way.
+     - serious
+     - CONFIG_READY, which gates every arm, is set only while proc holds its copy and
+       fe holds the host's configuration, as seen in proc through a synchronizer of a
+       host-domain level that falls at the write. Release 2.0 (a new layout).
+     - Bench run ``test=stopped_fe``, which fails on 1.3's sources with 15 errors; the
+       proc unit bench with CONFIG_READY's fe part held low; the sign-off of 2.0
+   * - DR-26
+     - fe's status snapshot was written again at every fe_clk edge of an fe reset
+       while the host could already have seen the answer and be taking the word, so
+       the host could read a word written in reset or catch one changing at its edge.
+       A proc reset after proc's answer let proc issue the request again and replace
+       the held response the same way.
+     - serious
+     - An answer given before the destination's reset stays, with its word held, until
+       the host withdraws the request, and the snapshot is not written in reset.
+       Release 2.0.
+     - tb/unit/host/crossing_reset_tb.v, a reset in every destination cycle from the
+       answer to past the capture at six lengths (1,152 reads), which fails on 1.3's
+       crossings with 263 errors; the sign-off of 2.0
 
 The spare-cell and metal-only ECO plans of releases 1.2 and 1.3 were read against the
 sign-off command's ECO rules and the project's Makefile and configurations. SR-1 to

@@ -370,9 +370,9 @@ proc_clk cycle, and ``acq_done`` is a level.
 The register port has 3.6 ns of the 8 ns host_clk cycle in each direction. The host
 raises ``host_req`` with ``host_addr``, ``host_write`` and ``host_wdata`` and holds
 all four until ``host_ack``, which lasts one cycle and comes with ``host_rdata``.
-It then drops ``host_req`` for at least one cycle. A transfer takes 2 host_clk
-cycles inside the host domain and up to 12 into fe or proc while that domain's
-clock runs. ``host_rdata`` is 0 outside the ``host_ack`` cycle. The port has no
+It then drops ``host_req`` for at least one cycle. The transfer times, those of
+configuration writes included, are given in the register map's section Register
+port. ``host_rdata`` is 0 outside the ``host_ack`` cycle. The port has no
 select input, so with two instances the top steers ``host_req`` to one of them, and
 the two instances' ``host_rdata`` and ``host_ack`` can be ORed.
 
@@ -728,7 +728,9 @@ changes them only while the clocks are stopped. A capture pattern runs as follow
 
 The two pulses come from the functional clock, so fe_clk and proc_clk must run at
 their functional period during capture. One rising edge of a trigger gives one pair,
-and the next pair needs the trigger to fall and rise again.
+and the next pair needs the trigger to fall and rise again. ``fe_rst_n`` and
+``proc_rst_n`` stay high from the end of shift to the end of capture, because a low
+one blocks its controller's capture pulses.
 
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 8,006 scan
 flops. Each flop passes its inverted output to the next, so a chain of odd length
@@ -798,7 +800,8 @@ pulse behaves the same.
        and the FIFO write side, and the lane bus is ignored. The FIFO is emptied by
        its handshake and a running acquisition ends as ABORTED. After release the
        host domain sends the whole configuration again, and no victim edge is taken
-       from the five words that follow the load.
+       from the five words that follow the load. No arm is accepted until fe and
+       proc hold it.
    * - ``proc_rst_n``
      - 32 ns
      - Clears acquisition control, status, counts, bank pipelines and readout. The
@@ -809,7 +812,8 @@ pulse behaves the same.
      - 32 ns
      - Returns every host register to its default and ends a running acquisition
        as ABORTED. The port gives no ``host_ack`` in reset. After release the default
-       configuration goes to fe and proc, and no arm is accepted until proc holds it.
+       configuration goes to fe and proc, and no arm is accepted until fe and proc
+       hold it.
 
 A reset takes effect through its synchronizer's asynchronous assertion and the
 pipeline behind it, so the domain's outputs follow it within five cycles of the
@@ -828,16 +832,19 @@ fe and proc controllers had no such reset, the same check found ``lane_lock`` la
 until the eighth edge and ``acq_done`` until the sixth.
 
 The register port accepts no transfer to logic that is in reset. ``host_ack`` stays
-low until that reset has ended on both sides of every crossing the request uses.
+low until that reset has ended on both sides of every crossing the request uses,
+unless fe or proc answered the request before its reset (the register map's section
+Requests that meet).
 
 Layout revision
 ---------------
 
 PARAMS[11:8] holds LAYOUT_REVISION (the register map's section on PARAMS). It reads
-1 on release 1.3 and 0 on every earlier layout, where the bits were reserved, so
-software can tell 1.3 from its predecessors but not 1.0 to 1.2 from one another. A
-later release that changes the layout raises it by one. The test program reads ID
-and PARAMS first: 0x4B584345 and 0x00000107 on 1.3.
+2 from release 2.0, 1 on release 1.3 and 0 on every earlier layout, where the bits
+were reserved, so software can tell 2.0 and 1.3 from their predecessors but not 1.0
+to 1.2 from one another. A later release that changes the layout raises it by one.
+The test program reads ID and PARAMS first, which give 0x4B584345 and 0x00000207 on
+2.0 (0x00000107 on 1.3).
 
 Spare cells
 -----------

@@ -19,7 +19,8 @@ Ports
    * - ``fe_clk``
      - in
      -
-     - Front-end word clock, line rate / 32, 531 to 1,062.5 MHz
+     - Front-end word clock, line rate / 32, 531 to 1,062.5 MHz, and its period may
+       change from one cycle to the next within that range
    * - ``proc_clk``
      - in
      -
@@ -145,17 +146,24 @@ The host places ``host_addr``, ``host_write`` and ``host_wdata`` and raises
 ``host_req``. It holds all four until it sees ``host_ack`` high, which lasts exactly
 one host_clk cycle and comes with ``host_rdata`` for a read. The host then drops
 ``host_req`` for at least one cycle before the next request, because a request that
-is still high in the cycle after ``host_ack`` is not taken as new. A transfer to a
-register in the host domain completes in 2 host_clk cycles. One that reaches fe or
-proc takes up to 12 host_clk cycles while that domain's clock runs, and waits while it is
-in reset. fe_clk comes from the front end's CDR and stops while a lane has no signal, so
-an access to an fe register waits until it runs again. Unmapped addresses read 0, ignore writes and complete like a host register.
+is still high in the cycle after ``host_ack`` is not taken as new.
+
+A transfer to a register in the host domain completes in 2 host_clk cycles, except a
+configuration write. A write of EDGE_LIMIT, VICTIM, PRBS or SLOT_k completes once fe
+and proc hold it, within 12 host_clk cycles while their clocks run and no domain is in
+reset, and it can wait while fe_clk is stopped. A transfer that reaches fe or proc
+takes up to 12 host_clk cycles while that domain's clock runs, and waits while it is in
+reset. fe_clk comes from the front end's CDR and stops while a lane has no signal, so
+an access to an fe register waits until it runs again. Unmapped addresses read 0,
+ignore writes and complete in 2 host_clk cycles.
 
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses. Reserved bits read 0 and ignore writes. The reset
-values are those after ``host_rst_n``, except where the domain column names another.
+Addresses are word addresses. Reserved bits read 0 and ignore writes. A write to an R
+register is ignored and completes like a read of it, and a write to a bin address
+touches neither the half 1 latch nor READ_REFUSED. The reset values are those after
+``host_rst_n``, except where the domain column names another.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +185,7 @@ values are those after ``host_rst_n``, except where the domain column names anot
      - R
      - host
      - [3:0] ``AGGRESSORS``, [11:8] LAYOUT_REVISION (layout revision table)
-     - 0x107 from release 1.3, 0x007 before
+     - 0x207 from release 2.0, 0x107 on 1.3, 0x007 before
    * - 0x0002
      - CTRL
      - W
@@ -186,7 +194,7 @@ values are those after ``host_rst_n``, except where the domain column names anot
      - 0
    * - 0x0003
      - STATUS
-     - R, W1C
+     - R, W1C (bits 8 and 9)
      - proc, host
      - see the status table
      -
@@ -252,9 +260,9 @@ Layout revision
 
 ID reads the same on every layout, so the host tells layouts apart by
 PARAMS.LAYOUT_REVISION. The field is 0 on every layout up to release 1.2, where bits
-[11:8] were reserved, so it does not tell layouts 1.0 to 1.2 apart. It is 1 from
-release 1.3 on. Every later release whose layout changes the logic, or is otherwise
-a new layout that a host must tell apart, raises it by one.
+[11:8] were reserved, so it does not tell layouts 1.0 to 1.2 apart. It is 1 on
+release 1.3 and 2 from release 2.0 on. Every later release whose layout changes the
+logic, or is otherwise a new layout that a host must tell apart, raises it by one.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +276,9 @@ a new layout that a host must tell apart, raises it by one.
    * - 1.3
      - 1
      - 0x00000107
+   * - 2.0
+     - 2
+     - 0x00000207
 
 Status
 ~~~~~~
@@ -301,7 +312,9 @@ Status
      - A bin read met a clear or a running acquisition and returned 0
    * - 7
      - CONFIG_READY
-     - proc holds the configuration, so an arm can be accepted
+     - proc holds its copy of the configuration and fe holds the host's (loaded since
+       fe's last reset, with no write of VICTIM, PRBS or SLOT_k since and no load under
+       way), so an arm can be accepted
    * - 8
      - FE_RESET_SEEN
      - fe has been in reset since this bit was last cleared (write 1 to clear)
@@ -310,8 +323,13 @@ Status
      - proc has been in reset since this bit was last cleared (write 1 to clear)
 
 Bits 0 to 7 live in proc and are 0 after a proc reset. Bits 3 to 6 are cleared by an
-accepted arm. Bits 8 and 9 live in the host domain; they are 0 after a host reset and
-are set when the host sees the other domain in reset, however short the reset was.
+accepted arm. CLEARING or RUNNING stays set until DONE rises, so a bin read that
+reaches proc before then is refused.
+
+Bits 8 and 9 live in the host domain. They are 0 after a host reset and are set when
+the host sees the other domain in reset, however short the reset was. After power-on
+either bit can read 1 until it is cleared, depending on the order in which the resets
+end.
 
 PRBS patterns
 ~~~~~~~~~~~~~
@@ -356,7 +374,9 @@ slot k and bank 2k + 1 is its bank B, so banks run from 0 to 2A - 1. A read of h
 returns the latched bits and does not touch the bank, so the two halves of one read
 pair always belong together. A half 1 read that follows no half 0 read returns what
 was latched last (0 after a proc reset). A half 0 read of banks 2A to 15 returns 0 and
-latches 0, and a half 1 read there returns the latched bits like any other.
+latches 0, and a half 1 read there returns the latched bits like any other. While
+CLEARING or RUNNING is set, a read of either half is refused with 0 and leaves the
+latch as it is (see Requests that meet).
 
 .. list-table::
    :header-rows: 1
@@ -388,13 +408,17 @@ Acquisition pins
 An arm is requested by ``acq_arm`` high in a proc_clk cycle or by a write of
 CTRL.ARM. It is accepted when no acquisition is clearing or running, CONFIG_READY is
 set and proc is out of reset. Otherwise it is ignored, so holding ``acq_arm`` high
-starts a new acquisition as soon as the last one has ended. A stop is requested by
-``acq_stop`` high or a write of CTRL.STOP and acts only while an acquisition is
-clearing or running.
+starts a new acquisition as soon as the last one has ended and fe and proc hold the
+configuration. After a host or fe reset, and while a load into fe waits for a stopped
+fe_clk, no arm is accepted until fe and proc hold the configuration. An arm sampled
+before the edge at which DONE rises is ignored, so ``acq_done`` is high for at least
+one cycle. A stop is requested by ``acq_stop`` high or a write of CTRL.STOP and acts
+only while an acquisition is clearing or running.
 
-``acq_done`` falls in the cycle after an arm is accepted and rises when the
-acquisition ends, once the last accumulated edge has been written to its banks. It
-stays high until the next accepted arm, and is 0 after a proc reset.
+``acq_done`` falls at the proc_clk edge after the one that samples an accepted arm on
+``acq_arm``. It rises when the acquisition ends, once the last accumulated edge has
+been written to its banks, stays high until the next accepted arm, and is 0 after a
+proc reset.
 
 Acquisition sequence
 ~~~~~~~~~~~~~~~~~~~~
@@ -411,8 +435,14 @@ Acquisition sequence
    (STOPPED) or when fe or host is reset (ABORTED). A stop in the cycle in which the
    limit would be reached wins, so that edge is not accumulated. With EDGE_LIMIT = 0
    the acquisition ends at the end of the clear with no edge.
-5. Done. After the last update has been written, DONE and ``acq_done`` rise.
-   Entries popped after the end are discarded.
+5. Done. After the last update has been written, DONE and ``acq_done`` rise, within
+   8 proc_clk cycles after a stop is sampled or the limit edge is taken, or after the
+   clear ends if the acquisition ended during it. Entries popped after the end are
+   discarded.
+
+An fe or host reset ends a running acquisition as ABORTED. DONE then rises at most
+3 cycles of that reset's clock plus 12 proc_clk cycles after its port falls, or within
+8 proc_clk cycles of the clear's end if the clear is still running.
 
 DROP_COUNT counts victim edges that found the FIFO full between the accepted arm and
 the end, as seen in proc through a synchronizer, so an edge dropped within four
@@ -426,12 +456,16 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Bin read while CLEARING or RUNNING
-     - Completes at once with 0, no bank access, READ_REFUSED set
+   * - Bin read of either half while CLEARING or RUNNING
+     - Completes at once with 0, no bank access, READ_REFUSED set, the latch unchanged
    * - Bin read accepted before an arm
      - Completes with the bin's data, then the clear starts
    * - Arm while CLEARING or RUNNING
      - Ignored
+   * - Arm while fe is in reset or before fe holds the configuration again
+     - Ignored once CONFIG_READY has cleared, which happens within 5 host_clk cycles
+       of ``fe_rst_n`` falling. An arm accepted before then ends at once as ABORTED,
+       because the FIFO reports fe's reset, and DONE rises after the clear.
    * - Arm and stop in the same proc_clk cycle, idle
      - The arm is accepted and the stop ignored
    * - Stop while CLEARING
@@ -440,15 +474,21 @@ Requests that meet
    * - Stop in the cycle that reaches the edge limit
      - STOPPED, the edge is not accumulated
    * - Configuration write (VICTIM, PRBS, SLOT_k) during an acquisition
-     - Completes and reaches fe; edges formed after the load use the new
+     - Completes and reaches fe. Edges formed after the load use the new
        configuration and are accumulated unflagged. The host must not do this.
+       CONFIG_READY clears within 3 host_clk and 2 proc_clk cycles of ``host_req``
+       rising, and an arm on ``acq_arm`` sampled before then is accepted and
+       falls under this case.
    * - EDGE_LIMIT write during an acquisition
      - Completes; the running acquisition keeps the limit copied at its arm
    * - Configuration write while fe or proc is in reset
-     - The register is written at once; ``host_ack`` waits until every domain
-       has left reset and holds the whole configuration
+     - ``host_ack`` waits until every domain has left reset and holds the whole
+       configuration, and follows within 20 host_clk cycles of the last release
    * - Any access to a register of fe or proc while that domain is in reset
-     - ``host_ack`` waits until the domain has left reset
+     - A request not yet answered when the reset comes is answered after the reset,
+       so ``host_ack`` waits until the domain has left reset. An answer given before
+       the reset stays, with its word held, until the host withdraws the request, so
+       the host takes that word.
    * - Half 0 and half 1 of one bin
      - Half 1 returns the high half latched by the last half 0 read
    * - Host reset during an acquisition

@@ -57,6 +57,8 @@ Data flow
 Nothing in the fe domain stalls. A victim edge that finds the FIFO full is dropped
 and counted. proc pops the FIFO in every cycle in which it is not empty, whether or
 not an acquisition runs, so the FIFO only fills when proc_clk is slower than fe_clk.
+proc_clk may run slower than fe_clk, and the edges that then find the FIFO full are
+dropped and counted in DROP_COUNT.
 
 Binning
 -------
@@ -162,7 +164,9 @@ selects. Every bit of a valid word is predicted from the 31 bits before it, take
 from the same word and the previous one, as the XOR of the polynomial's taps (for
 PRBS7, ``b(x) = b(x-6) xor b(x-7)``). A word is checked only when it and the word
 before it are valid. ERRORS_i counts mismatching bits, saturates at 0xFFFF and is
-cleared by fe reset and by every configuration load.
+cleared by fe reset and by every configuration load. fe loads after its own reset,
+after a host reset and at every write of VICTIM, PRBS or SLOT_k, also of an unchanged
+value. EDGE_LIMIT writes and the resend after a proc reset load proc alone.
 
 A checked word is clean when it has no mismatch. Lock rises after 64 consecutive
 clean words, at least one of which contains a transition. Lock falls after four
@@ -264,6 +268,8 @@ synchronizer stages, the gate and its status flop of the slowest clock (host_clk
    For the host domain, give one scan_clk pulse instead.
 4. Lower the trigger, wait 60 ns, raise scan_en, wait 60 ns and shift out.
 
+fe_rst_n and proc_rst_n stay high from the end of shift to the end of capture.
+
 Resets
 ------
 
@@ -287,7 +293,8 @@ All clocks run while a reset is asserted.
        configuration copy and the FIFO write side. The lane bus is ignored. The
        FIFO is emptied by its handshake and a running acquisition ends as
        ABORTED. When fe leaves reset, the host sends the whole configuration
-       again, and the holdoff of five words follows the load.
+       again, and the holdoff of five words follows the load. No arm is accepted
+       until fe and proc hold it.
    * - ``proc_rst_n``
      - 32 ns
      - Clears acquisition control, status, counts, bank pipelines and readout;
@@ -300,7 +307,7 @@ All clocks run while a reset is asserted.
      - Returns every host register to its default and ends a running
        acquisition as ABORTED. The port gives no ``host_ack`` in reset. After
        release the host sends the default configuration to fe and proc, and no
-       arm is accepted until proc holds it.
+       arm is accepted until fe and proc hold it.
 
 The minimum length is four host_clk cycles, 17 fe_clk cycles at 531 MHz and 34
 proc_clk cycles. The reset synchronizer and the reset pipeline need far fewer, and
@@ -319,11 +326,13 @@ whatever state the controller starts in, and the bound of five cycles holds at
 power-on too. The host clock switch
 takes the synchronized host reset, and the fe and proc controllers take the output of
 their own reset synchronizer on the free-running clock. In scan_mode the reset ports
-carry test data, so there they don't move the gates.
+carry test data and don't open the gates, and a low fe_rst_n or proc_rst_n blocks its
+controller's capture pulses.
 
 The port accepts no transfer to logic that is in reset: ``host_ack`` stays low
 until that reset has ended on both sides of every crossing that the request uses,
-and then completes the request.
+and then completes the request. A request that fe or proc answered before its reset
+is the exception (see Crossings).
 
 Crossings
 ---------
@@ -343,7 +352,8 @@ Crossings
    * - host
      - proc
      - Four-phase request handshake with held address and data, answer level back
-       with held read data; configuration copy on a load handshake; host reset notice
+       with held read data; configuration copy on a load handshake; host reset notice;
+       fe's configuration state through a two-stage synchronizer
    * - host
      - fe
      - Configuration copy on a load handshake; status snapshot on a request and
@@ -351,6 +361,11 @@ Crossings
    * - fe, proc
      - host
      - Reset notices for FE_RESET_SEEN and PROC_RESET_SEEN
+
+An answer that fe gives to a status snapshot, or proc to a register request, before
+its reset stays, with the word held, until the host withdraws the request, so the
+host takes that word. A request not yet answered when the reset comes is answered
+after the reset.
 
 Every crossing is bounded in timing by set_max_delay of one destination period
 (941 ps into fe and proc, 8 ns into host) with set_false_path -hold.
