@@ -1,5 +1,5 @@
 # kluang_xce shift mode, written by scripts/handoff_sdc/write_views.py from constraints/shift.sdc
-# on the layout whose netlist 6_final.v has sha256 05fb0eb9af8bfdafa704defc42e8b6eb23f78ea3ae52411bfcba892db1c82802
+# on the layout whose netlist 6_final.v has sha256 7f45105a80f4af88057f21d066662b53b6ceaac538bbcfc4fda113f960dab941
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
@@ -42,8 +42,9 @@ set_load 5 [all_outputs]
 #   into proc; synthesis names the reset level after one of the reset pipeline's register copies
 # synchroniser from u_fe_load.request, u_fe_load.answer, u_proc_load.request, u_proc_load.answer,
 #   u_fe_status.request, u_fe_status.answer, u_proc_request.request, u_proc_request.answer,
-#   u_fe_core.loaded: request and answer levels of the configuration load, status snapshot and
-#   register request handshakes, and the fe configuration-loaded level
+#   u_fe_core.loaded, u_host.fe_holds_config: request and answer levels of the configuration load,
+#   status snapshot and register request handshakes, the fe configuration-loaded level, and the
+#   host's level that fe holds its configuration, which gates arms in proc
 # synchroniser from u_fe_reset_pipeline.*, u_proc_reset_pipeline.*, u_host_reset_pipeline.* to
 #   u_fe_reset_notice.stage1, u_proc_reset_notice.stage1, u_host_reset_notice.stage1: reset notices:
 #   each domain's synchronized reset level into the host domain (FE_RESET_SEEN, PROC_RESET_SEEN) or
@@ -130,29 +131,29 @@ set_case_analysis 0 [get_pins {u_fe_clock.u_func_gate.u_icg/ENA u_proc_clock.u_f
 
 # scan_clk: lane bus
 # Budgets on scan_clk count from the register clock pin nearest the mean scan_clk arrival at every
-# corner of this layout (336.3 ps at SS, 252.4 ps at TT and 205.2 ps at FF), within 0.57 ps.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_lock[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
+# corner of this layout (335.0 ps at SS, 251.4 ps at TT and 204.4 ps at FF), within 1.01 ps.
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_lock[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
 
 # scan_clk: acquisition pins
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {acq_arm acq_stop}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports acq_done]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -max 4000 [get_ports {acq_arm acq_stop}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -max 4000 [get_ports acq_done]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
 
 # scan_clk: register port
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
 
 # scan_clk: scan ports
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.u_squarer.upper_square[2]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # analysis
 # Sign-off times the routed clock tree with on-chip variation, so every clock is propagated.
