@@ -9,16 +9,20 @@ read by the host over a 125 MHz register port. It is a hard block of 183.24 x
 122.16 um in ASAP7, signed off flat at 941 ps (SS, 0.63 V, 100 C) in three modes
 (func, shift, capture).
 
-The layout handed over is release 1.3, run r16: release 1.2's routed layout (run
-r14, 1.1's layout with 69 groups of spare cells) with design review DR-24 made in
-metal alone, on one spare inverter, so that PARAMS reads the layout revision (see
-Layout revision). Its cells, fill, pins and base layers are those of 1.2, and of its
-metal only M1, V1, M2, V2 and M3 changed. It is signed off with SIGNOFF PASS (every
-check passed, none open, [frozen] against 1.2 and equiv against the patched
-sources). Release 1.1 (run r12) gave the fe and proc clock controllers a reset
-(DR-21). Figures here come from r12 unless they name r14 or r16, and r14's and r16's
-records compare them. The points still open that concern the top are listed at the
-end.
+The layout handed over is release 2.0, run r17. It is a new layout of rtl/ at commit
+cf680dd, built by the flow from synthesis to GDS. rtl/ carries design review changes
+DR-21 (a reset for the fe and proc clock controllers) and DR-24 (the layout revision
+in PARAMS), and mends DR-25 and DR-26. PARAMS reads 0x00000207 (see Layout revision).
+The flow places 69 groups of spare cells (621 cells) in the clock tree stage, so they
+are routed with the rest of the block, and none of them is used (see Spare cells).
+Sign-off with ``signoff/kluang_xce.toml`` gave SIGNOFF PASS with 29 checks passed
+and five not applicable. [frozen] is one of those five, because every cell and mask
+of 2.0 is new. Sign-off ran in the working checkout, and no release run from a clean
+clone has been made for 2.0. Releases 1.1 to 1.3 were ECOs that started from the
+routed 1.0.1 layout and added DR-21, the spare cells and DR-24 in turn.
+
+Figures here come from r17 unless a sentence names another run. The points still open
+that concern the top are listed at the end.
 
 Hand-off views
 --------------
@@ -27,11 +31,11 @@ Hand-off views
 ``build/kluang_xce/views``. It runs no flow stage and stops if the final layout is
 missing. ``make views-update`` runs it and then copies the small views into
 ``views/``, where they are committed. Sign-off's rebuilt check holds every
-committed copy to the build, and on r16 all fifteen matched. views/ holds the views
-of the release handed over. Those of 1.2, 1.1 and 1.0.1 stand at their release
+committed copy to the build, and on r17 all fourteen matched. views/ holds the views
+of the release handed over. Those of earlier releases stand at their release
 commits.
 
-.. list-table:: Views of r16
+.. list-table:: Views of r17
    :header-rows: 1
 
    * - View
@@ -63,7 +67,24 @@ commits.
      - ``views/kluang_xce_lane_pins.csv``
      - Every lane-bus pin with its lane, field, bit, layer and position
 
-Files named without ``views/`` are in the build folder only.
+Files named without ``views/`` are in the build folder only. The GDS view is the
+final GDS with its date records set to zero, so its digest does not depend on when it
+was written. The top can check the copies it receives against these digests.
+
+.. list-table:: SHA-256 of the r17 views
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``kluang_xce.gds``
+     - ``72aaf791b8e4b4f0d7e14e7ed7391cce802eae8147dbeeddc262e0ae56e4acc4``
+   * - ``kluang_xce.v``
+     - ``7f45105a80f4af88057f21d066662b53b6ceaac538bbcfc4fda113f960dab941``
+   * - ``kluang_xce_ss.spef``, ``kluang_xce_tt.spef``, ``kluang_xce_ff.spef``
+     - ``feab6b2a34370b52f20fd8c8a6d88b9b2c30e5500064b0085a65f955e182d9e1``
+
+The netlist digest is also written at the head of each SDC view, so a view can be
+matched to the layout it was made for.
 
 Sign-off counts every port budget from the mean clock arrival at the block's
 registers, which its SDC computes at run time (see Clocks). The SDC views keep that
@@ -74,7 +95,7 @@ top's timer must therefore accept ``-reference_pin`` on ``set_input_delay`` and
 ``set_output_delay``, as OpenSTA does. Times in the views are in ps and
 capacitances in fF, as in the ASAP7 libraries.
 
-.. list-table:: Reference pins of the SDC views, r12
+.. list-table:: Reference pins of the SDC views, r17
    :header-rows: 1
 
    * - Clock
@@ -83,33 +104,40 @@ capacitances in fF, as in the ASAP7 libraries.
      - Off the mean, at most (ps)
    * - fe_clk
      - func, capture
-     - ``u_fe_core.u_lane_port.port_data[222]$_DFF_P_/CLK``
-     - 0.05
+     - ``spare_dff_r1_c8/CLK``
+     - 0.13
    * - proc_clk
      - func, capture
-     - ``u_proc_core.g_slot[1].u_bank_b.oldest_word[56]$_DFF_P_/CLK``
-     - 0.23
+     - ``u_proc_core.g_slot[6].u_bank_b.data_word[57]$_DFF_P_/CLK``
+     - 0.06
    * - host_clk
      - func
-     - ``u_fe_reset_notice.stage1$_DFF_P_/CLK``
-     - 0.30
+     - ``u_host.fe_holds_config$_SDFF_PN0_/CLK``
+     - 0.24
    * - scan_clk
      - shift
-     - ``u_edge_fifo.rd_data[55]$_DFFE_PP_/CLK``
-     - 0.76
+     - ``u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK``
+     - 1.01
    * - scan_clk
      - capture
-     - ``u_host.cfg_slot_lane[5]$_SDFFE_PN0P_/CLK``
-     - 0.05
+     - ``u_host.cfg_slot_skew[21]$_SDFFE_PN0P_/CLK``
+     - 0.12
 
 In func mode scan_clk reaches no register, so its budgets count from its edge at
-the port. The pins change with every layout, so the views must be taken from the
-same run as the netlist and SPEF they are used with.
+the port. The fe_clk pin is that of a spare flop, which sits on an fe_clk leaf net
+like any register (see Spare cells). The pins change with every layout, so the views
+must be taken from the same run as the netlist and SPEF they are used with.
 
 ``make check-views-sdc`` times each SDC view on the final layout with sign-off's
 libraries and parasitics and compares the slack with sign-off's, allowing 1 ps. On
-r12 the worst setup and hold slack came within 0.61 ps of sign-off's in every mode
-and corner, and every endpoint within 0.90 ps.
+r17 the check failed. The worst setup and hold slack came within 0.54 ps of
+sign-off's in every mode and corner, and every endpoint came within 0.65 ps except in
+shift mode at SS. There 614 setup checks on port paths differ from sign-off by up to
+1.19 ps. The view's slack is lower than sign-off's on the 564 paths from input ports
+and higher on the 50 paths to output ports. The shift view counts these budgets from
+a reference pin 1.01 ps off the mean scan_clk arrival, the largest offset in the
+table above. Each of the 614 paths has at least 4.86 ns of slack, so none comes near
+failing, but the views of r17 do not pass this check.
 
 Clocks
 ------
@@ -162,7 +190,7 @@ register and SRAM clock pin behind it. It is the latest arrival with the 5% late
 derate, in func mode, on the flow's extracted parasitics. The specification allows
 350 ps of insertion delay and 80 ps of skew in each domain.
 
-.. list-table:: Insertion delay and skew, r12 own clock tree check
+.. list-table:: Insertion delay and skew, r17 own clock tree check
    :header-rows: 1
 
    * - Clock
@@ -173,43 +201,45 @@ derate, in func mode, on the flow's extracted parasitics. The specification allo
      - Skew (ps)
    * - fe_clk
      - SS
-     - 3,646
-     - 259.6
-     - 238.2
-     - 21.4
+     - 3,671
+     - 258.8
+     - 239.2
+     - 19.6
    * - fe_clk
      - FF
-     - 3,646
-     - 161.4
-     - 144.0
-     - 17.4
+     - 3,671
+     - 161.1
+     - 144.8
+     - 16.3
    * - proc_clk
      - SS
-     - 4,189
-     - 317.0
-     - 253.3
-     - 63.7
+     - 4,232
+     - 301.3
+     - 251.3
+     - 49.9
    * - proc_clk
      - FF
-     - 4,189
-     - 208.6
-     - 151.2
-     - 57.4
+     - 4,232
+     - 194.1
+     - 149.6
+     - 44.6
 
-The latest proc_clk sink at both corners is an SRAM write clock pin
-(``u_proc_core.g_slot[4].u_bank_b.u_sram.u_macro/wclk``), whose load comes from the
-typical-only SRAM view, so the proc_clk figures are estimates. Each controller's
-own twelve registers (pulse counter and synchronizers), which the clock reaches
-ahead of the gates, are not counted. They are placed beside their clock buffer, and
-in r12 the latest of them sees fe_clk at 47.8 ps (SS) and 25.6 ps (FF), and proc_clk
-at 66.5 ps and 34.9 ps.
+The sinks include the spare flops, each on the clock of its nearest scan flop. The
+latest proc_clk sink at both corners is one of them (``spare_dff_r7_c0/CLK``). The
+SRAM clock pins are nearly as late. Timed on sign-off's parasitics, the latest of
+them (``u_proc_core.g_slot[0].u_bank_a.u_sram.u_macro/wclk``) sees proc_clk at
+301.1 ps at SS. Their load comes from the typical-only SRAM view, so the proc_clk
+figures are estimates. Each controller's own twelve registers (pulse counter and
+synchronizers), which the clock reaches ahead of the gates, are not counted. They are
+placed beside their clock buffer, and the latest of them sees fe_clk at 47.9 ps (SS)
+and 25.5 ps (FF), and proc_clk at 65.4 ps and 34.4 ps.
 
 Every port budget counts from the clock's mean arrival at the block's registers,
 which sign-off computes as the mean, over the clock's registers, of the midpoint
 between early and late arrival (SRAM pins not counted). The port registers lie
 close to that mean.
 
-.. list-table:: Mean register clock arrival, r12 sign-off
+.. list-table:: Mean register clock arrival, r17 sign-off
    :header-rows: 1
 
    * - Clock
@@ -220,34 +250,34 @@ close to that mean.
      - Port registers, farthest from the mean at SS
    * - fe_clk
      - func, capture
-     - 229.0
-     - 172.8
-     - 141.2
-     - 488 registers, within 6.4 ps
+     - 228.1
+     - 171.9
+     - 140.4
+     - 488 registers, within 7.2 ps
    * - proc_clk
      - func, capture
-     - 246.0
-     - 184.6
-     - 150.4
-     - 3 registers, within 5.9 ps
+     - 244.8
+     - 183.9
+     - 149.9
+     - 3 registers, within 4.0 ps
    * - host_clk
      - func
-     - 163.2
-     - 122.1
-     - 99.1
-     - 78 registers, within 8.3 ps
+     - 160.5
+     - 119.9
+     - 97.1
+     - 78 registers, within 5.4 ps
    * - scan_clk
      - shift
-     - 336.3
-     - 252.3
-     - 205.1
-     - 582 registers, within 23.2 ps
+     - 335.0
+     - 251.4
+     - 204.4
+     - 582 registers, within 36.8 ps
    * - scan_clk
      - capture
-     - 330.3
-     - 245.1
-     - 196.7
-     - 78 registers, within 6.1 ps
+     - 303.2
+     - 225.1
+     - 180.7
+     - 78 registers, within 5.0 ps
 
 The chip's clock tree should treat each clock pin of the block as a sink that
 already carries this insertion delay. A Liberty view of the block times its arcs
@@ -336,7 +366,7 @@ above, and are the same at SS, TT and FF.
 The input delay of 612 ps on the lane bus is the front end's share of the fe_clk
 cycle at SS. It covers the front end's clock-to-output, logic and wire up to the
 block's pin, and counts from the fe_clk edge as it reaches this block's registers,
-229.0 ps after the edge at the fe_clk pin at SS and 141.2 ps at FF (r12). The 612 ps
+228.1 ps after the edge at the fe_clk pin at SS and 140.4 ps at FF. The 612 ps
 are therefore only the front end's if its launching flops are clocked that late.
 The chip's tree must deliver the front end's clock to its flops as late as fe_clk
 reaches this block's port registers, that is, balanced against the block's
@@ -347,23 +377,25 @@ same reference. Each instance is balanced against its own group's front end.
 
 Inside the block the 612 ps leave about 200 ps at SS from pin to port register,
 after 28 ps of uncertainty, 40 ps of SDFH setup, 15 ps of derate on the capture
-clock and 40 ps for a port register clocked early. r12 met this with 21.7 ps of
-setup slack at SS on ``lane_tie[61]``, the block's worst setup path, and with
-107.5 ps on the output ``lane_lock[4]``. Func-mode hold was met at every corner,
-worst +6.6 ps at FF on an SRAM read address pin, which rests on the typical-only
-SRAM view and is an estimate.
+clock and 40 ps for a port register clocked early. r17 met this with 6.8 ps of
+setup slack at SS on ``lane_data[213]``, the block's worst setup path, and with
+110.2 ps on the output ``lane_lock[2]``. The register of ``lane_data[213]`` stands
+3 um from its pin. Most of the path's delay is in two hold buffers (HB4xp67) that
+the flow's hold repair placed on the input, 209 ps of the 241 ps from pin to
+register at SS. Func-mode hold was met at every corner, worst +10.2 ps at FF on the
+scan input of a register inside fe. The worst hold on an SRAM pin is +12.9 ps at FF
+(a read enable), which rests on the typical-only SRAM view and is an estimate.
 
 The specification places port registers within 20 um of their pins, and the layout
-does not hold to that everywhere. Measured in r09's final DEF (the ECO of r12 moved
-no cell) along x and y from
-each lane input pin to its port register, 449 of the 480 lane inputs are within
-20 um (median 4.9 um), and 31 are farther, up to 86 um for ``lane_amp[4]``. The
-register of ``lane_tie[61]``, the worst setup path above, stands 52 um from its
-pin. Every one of these paths meets setup at every corner, and the slack above
-includes the longer wire. The front end's share of the cycle is not affected.
+does not hold to that everywhere (DR-22). Measured on r17's final database along x
+and y from each lane input pin to the centre of its port register, 444 of the 480
+lane inputs are within 20 um (median 5.5 um), and 36 are farther, up to 87.5 um for
+``lane_edge[0]``. Every one of these paths meets setup at every corner, the worst of
+the 36 with 19.2 ps at SS (``lane_edge[38]``, 54.7 um), and the slack above includes
+the longer wire. The front end's share of the cycle is not affected.
 
 The acquisition pins follow the same rule with 425 ps each way against proc_clk
-(246.0 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
+(244.8 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
 reaches the block's registers. ``acq_arm`` and ``acq_stop`` are sampled in every
 proc_clk cycle, and ``acq_done`` is a level.
 
@@ -441,13 +473,14 @@ The top times a model under these rules.
   therefore matched to a BUFx2_ASAP7_75t_R at every input, the driver of the SDC
   views, and each output table to the SDC's 5 fF load at the pin. With another
   driver or load, part of the wire's shielding shows again at the pins with long
-  wires. Before this matching it put ``acq_done`` 12 ps and ``lane_phase[44]`` 8 ps
-  off the flat timing.
+  wires. On the release 1.2 layout (r14), before this matching, it put ``acq_done``
+  12 ps and ``lane_phase[44]`` 8 ps off the flat timing. This was not measured again
+  on r17.
 * The arcs carry the constraints' derates (5% on cells and nets, 10% on the SRAM),
   so the instance takes a late derate of 1.0. Each output has a single
   clock-to-output arc, the late one, so the instance takes the early cell delay
-  derate that the model's header gives (0.838 to 0.859 on the release 1.2
-  layout), which makes hold on the outputs pessimistic.
+  derate that the model's header gives (0.840 to 0.859 in the r17 models), which
+  makes hold on the outputs pessimistic.
 * The SDC views count each budget from a register clock pin inside the block,
   which the model does not have. The top adds that pin's clock arrival to the budget
   (the late arrival to ``-max``, the early one to ``-min``) and counts it from the
@@ -473,12 +506,16 @@ test-views-lib`` runs the check on bad models (an output arc 5 ps late, the capt
 model under the func model's name, another corner's model, a header without the
 early derate, a layout that sign-off did not time), each of which it must reject.
 
-On the release 1.2 layout every port of the nine models came within 0.24 ps of the
-flat timing, the one-sided checks were pessimistic everywhere except one output
-hold at func SS (0.21 ps optimistic), and the flat timing came within 0.86 ps of
-sign-off's (shift FF).
+On r17 the check failed, on the flat timing and not on the models. Every port of the
+nine models came within 0.24 ps of the flat timing, and the one-sided checks were
+pessimistic everywhere except two output holds at func SS (``host_rdata[11]`` by
+0.21 ps and ``host_rdata[7]`` by 0.11 ps). The flat timing came within 0.65 ps of
+sign-off's in every mode and corner but shift SS, where 50 output setup checks
+(``host_rdata``, ``host_ack``, ``lane_lock``, ``acq_done`` and ``scan_out``) are up
+to 1.19 ps above sign-off's. These are the outputs among the 614 port paths that
+``make check-views-sdc`` finds off in the same mode and corner (see Hand-off views).
 
-.. list-table:: make check-views-lib on the release 1.2 layout
+.. list-table:: make check-views-lib on r17
    :header-rows: 1
 
    * - Mode
@@ -492,61 +529,55 @@ sign-off's (shift FF).
      - 1,145
      - 0.24
      - +0.21
-     - 0.46
+     - 0.54
    * - func
      - TT
      - 1,145
      - 0.14
-     - -0.25
-     - 0.14
+     - -0.15
+     - 0.24
    * - func
      - FF
      - 1,145
-     - 0.23
-     - -0.10
-     - 0.34
+     - 0.14
+     - -0.20
+     - 0.15
    * - shift
      - SS
      - 1,169
      - 0.05
-     - -0.37
-     - 0.69
+     - -0.51
+     - 1.19
    * - shift
      - TT
      - 1,169
      - 0.01
-     - -0.09
-     - 0.06
+     - -0.42
+     - 0.26
    * - shift
      - FF
      - 1,169
-     - 0.15
-     - -0.15
-     - 0.86
+     - 0.06
+     - -0.23
+     - 0.65
    * - capture
      - SS
      - 1,146
      - 0.24
-     - -1.23
-     - 0.46
+     - -0.95
+     - 0.54
    * - capture
      - TT
      - 1,146
-     - 0.13
-     - -1.12
      - 0.14
+     - -0.81
+     - 0.24
    * - capture
      - FF
      - 1,146
+     - 0.10
+     - -1.11
      - 0.15
-     - -0.96
-     - 0.27
-
-On the release 1.3 layout (run r16) the check passed again with the same one-sided
-and sign-off figures. The widest port difference grew to 0.77 ps, a setup check from
-``host_addr[11]`` at func FF (0.68 ps at shift and capture FF), whose decode now
-drives the rerouted net of the DR-24 change; every other mode and corner stayed
-within 0.24 ps.
 
 Figures that rest on the SRAM come from its typical-only view with the 10% derate,
 in every model and at every corner, so they are estimates (see SRAM model).
@@ -590,11 +621,12 @@ the register port and test controller to the west.
 Each lane's 61 pins run from west to east as ``lane_data[32i]`` to ``[32i+31]``,
 ``lane_edge[5i]`` to ``[5i+4]``, ``lane_tie[8i]`` to ``[8i+7]``, ``lane_amp[8i]`` to
 ``[8i+7]``, ``lane_phase[6i]`` to ``[6i+5]``, ``lane_valid[i]`` and ``lane_lock[i]``,
-spread evenly over the middle 90% of the lane's eighth, about 0.34 um apart. In r12
-lane 0 starts at x = 1.164 um and lane 7 ends at x = 182.076 um, and every pin is
-where it was in r08 (sign-off's [frozen] check holds the pins of r12 to 1.0.1's). The lane pin-order table ``views/kluang_xce_lane_pins.csv``,
-generated from the final database, is authoritative, and the front end's lane
-outputs should follow it.
+spread evenly over the middle 90% of the lane's eighth, about 0.34 um apart. Lane 0
+starts at x = 1.164 um and lane 7 ends at x = 182.076 um. Every signal pin of r17 is
+where it was in release 1.3, because ``flow/pins.tcl`` has not changed, and the r17
+LEF and lane pin-order table match 1.3's pin for pin. The lane pin-order table
+``views/kluang_xce_lane_pins.csv``, generated from the final database, is
+authoritative, and the front end's lane outputs should follow it.
 
 Supply
 ------
@@ -649,12 +681,12 @@ M2 to M7 and the block's own mesh uses M8 and M9.
      - 2.0
      - Picks up the SRAM's M4 supply stripes and joins M6
 
-Power on the workload (``test=workload``) is 164.6 mW per instance at TT (0.7 V),
+Power on the workload (``test=workload``) is 164.8 mW per instance at TT (0.7 V),
 about 235 mA, with fe_clk and proc_clk at 941 ps, host_clk at 8 ns and scan_clk
 stopped. Activity was taken from 2,069 to 11,496 ns of the run on the final
 netlist.
 
-.. list-table:: Power on the workload, r12 sign-off
+.. list-table:: Power on the workload, r17 sign-off
    :header-rows: 1
 
    * - Group
@@ -662,13 +694,13 @@ netlist.
    * - SRAMs (estimate)
      - 131.1
    * - Sequential
-     - 14.1
+     - 14.3
    * - Clock network
-     - 10.4
+     - 10.3
    * - Combinational
-     - 9.0
+     - 9.2
    * - Total
-     - 164.6
+     - 164.8
 
 The SRAM figure is 82.1 mW from the typical-only Liberty view plus 49.0 mW that
 the specification charges to the fourteen SRAMs (3.5 mW each), so the total is an
@@ -676,13 +708,11 @@ estimate. Leakage is 1.9 mW of the total.
 
 Static IR drops of the levels add. The specification gives this block 3% of the
 supply per rail, and the chip's budget must leave room for that on top of its own
-drop to the block's M9 pins. r12 sign-off measured 1.64% (11.5 mV) on VDD and
+drop to the block's M9 pins. r17 sign-off measured 1.64% (11.5 mV) on VDD and
 1.53% (10.7 mV) on VSS, both within the 3% and both worst over the SRAM of slot 0,
 bank B (``u_proc_core.g_slot[0].u_bank_b.u_sram.u_macro``, near x = 21.9 um,
 y = 103 um). The drop rests on the 3.5 mW charged to each SRAM and is an estimate.
-The M5 straps every 2.7 um (``flow/pdn.tcl``) brought it down from r08's 3.41% on
-VDD, which peaked at the SRAM clock buffers in the top rows of the channels between
-SRAM pairs. Sign-off fed VDD over its 16 M9 pin shapes and VSS over its 17 as ideal
+Sign-off fed VDD over its 16 M9 pin shapes and VSS over its 17 as ideal
 supplies along their whole length, because the configuration names no feed points.
 No bump positions were assumed. The top must therefore join every M9 strap. A strap
 fed only at some points adds drop along the strap that these figures do not contain.
@@ -732,13 +762,13 @@ and the next pair needs the trigger to fall and rise again. ``fe_rst_n`` and
 ``proc_rst_n`` stay high from the end of shift to the end of capture, because a low
 one blocks its controller's capture pulses.
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 8,006 scan
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 8,009 scan
 flops. Each flop passes its inverted output to the next, so a chain of odd length
-returns its data inverted. The table is from r12's own scan shift check, which
+returns its data inverted. The table is from r17's own scan shift check, which
 shifted through all eight chains on the final netlist, and agrees with the views'
 chain-order report.
 
-.. list-table:: Scan chains, r12
+.. list-table:: Scan chains, r17
    :header-rows: 1
 
    * - Chain
@@ -746,37 +776,32 @@ chain-order report.
      - Clock trees, in shift order
      - Lockup latch
      - ``scan_out`` against ``scan_in``
-   * - 0
-     - 1,000
-     - proc
-     - 
-     - not inverted
-   * - 1, 2, 3
+   * - 0, 1, 2, 3
      - 1,001 each
      - proc
      - 
      - inverted
    * - 4
-     - 1,000
-     - proc (141), then fe (859)
+     - 1,001
+     - proc (142), then fe (859)
      - ``scan_lockup_4_0``
-     - not inverted
+     - inverted
    * - 5, 6
      - 1,001 each
      - fe
      - 
      - inverted
    * - 7
-     - 1,001
-     - fe (782), then host (219)
+     - 1,002
+     - fe (782), then host (220)
      - ``scan_lockup_7_1``
-     - inverted
+     - not inverted
 
 The lockup latches (DLLx1) stand where a chain passes from one clock tree to the
 next. Each is clocked by the tree that the chain leaves and is open while that clock
 is low, so the first flop of the next tree takes the bit half a scan_clk period
 later. The order of every flop on each chain is in the views' chain-order report
-``kluang_xce_scan_chains.rpt``, written from r12's final database, and belongs to
+``kluang_xce_scan_chains.rpt``, written from r17's final database, and belongs to
 the delivered netlist. The controllers' pulse counters and synchronizers and the
 reset synchronizer flops are not on any chain.
 
@@ -822,14 +847,12 @@ domain's clock port after the reset port falls (``lane_lock`` takes five,
 complete a transfer that was pending, also at power-on, where it may start high.
 Each domain's reset also opens the functional gate of its clock controller or
 switch (see Clocks), so the domain is clocked from the first edge of its clock port
-after power-on and the bound above holds at power-on too. In release 1.1 the fe and
-proc controllers take this reset on the asynchronous set and reset pins of their
-gate registers. Sign-off times recovery and removal there (r12: recovery +760 ps at
-SS, removal +34.5 ps at FF). In 100 random power-on states of the final netlist
+after power-on and the bound above holds at power-on too. From release 1.1 the fe
+and proc controllers take this reset on the asynchronous set and reset pins of their
+gate registers. Sign-off times recovery and removal there (recovery +784 ps at SS,
+removal +25.6 ps at FF). In 100 random power-on states of the final netlist
 (``scripts/reset_start.sh``), ``lane_lock`` held its reset value from the fifth
-fe_clk edge and ``acq_done`` from the third proc_clk edge. On release 1.0.1, whose
-fe and proc controllers had no such reset, the same check found ``lane_lock`` late
-until the eighth edge and ``acq_done`` until the sixth.
+fe_clk edge and ``acq_done`` from the third proc_clk edge.
 
 The register port accepts no transfer to logic that is in reset. ``host_ack`` stays
 low until that reset has ended on both sides of every crossing the request uses,
@@ -849,11 +872,13 @@ The test program reads ID and PARAMS first, which give 0x4B584345 and 0x00000207
 Spare cells
 -----------
 
-From release 1.2 the block carries 69 groups of spare cells for metal-only fixes
-(the specification's section Spare cells). Each group holds one NAND2x1, NOR2x1,
-INVx2, BUFx6f, AOI21x1, OAI21x1, DFFHQNx1, TIELOx1 and TIEHIx1, all LVT, named
-``spare_<type>_r<row>_c<col>`` after its grid point (for example
-``spare_nand2_r2_c4``). Every input of a group is on its tie net
+The block carries 69 groups of spare cells for metal-only fixes (the specification's
+section Spare cells), 621 cells in all. In 2.0 the clock tree stage places them at
+their grid points once the tree is built and repaired, with every other cell locked
+(``flow/spare_groups.tcl``), so they are routed with the rest of the block. Each
+group holds one NAND2x1, NOR2x1, INVx2, BUFx6f, AOI21x1, OAI21x1, DFFHQNx1, TIELOx1
+and TIEHIx1, all LVT, named ``spare_<type>_r<row>_c<col>`` after its grid point (for
+example ``spare_nand2_r2_c4``). Every input of a group is on its tie net
 ``spare_tie_r<row>_c<col>``, driven by the group's TIELO, and every output is open.
 The spare flop's CLK is on the leaf net of the nearest scan flop, so it is a clocked
 register with a constant D and not on a scan chain.
@@ -863,10 +888,10 @@ outputs have no load, so the top's flow must keep them: no removal of unloaded c
 and no buffering or sizing inside the block. They carry dont_touch in the block's
 database only, since the netlist carries no such attribute.
 
-Release 1.3 took ``spare_inv_r2_c2`` for DR-24, so its output now drives
-``_69894_/B``. The other 620 spares are unused, and the spare check still finds an
-unused spare of every type within 30 um of every register with any one group used
-up (worst 29.13 um, an inverter, near r2_c2, run r16).
+No spare is used in 2.0, because DR-24 is now in rtl/. The spare check finds all
+69 groups with their 621 spares unused, and an unused spare of every type within
+30 um of every register with any one group used up. The worst case is 24.76 um, an
+inverter for ``u_fe_core.u_lane_port.port_tie[47]`` on the south edge.
 
 SRAM model
 ----------
@@ -875,21 +900,26 @@ The only view of ``fakeregfile_128x64`` is the ASAP7 platform's typical one (0.7
 25 C). It serves SS and FF as well, and the constraints derate its delays and its
 setup and hold checks by 10% at both corners. At SS its clock-to-output is 218 ps in
 the view and 240 ps with the derate. Every figure that rests on the SRAM is
-therefore an estimate. That includes timing of the bank paths (the worst hold at FF,
-+6.6 ps in r12 and +0.7 ps in r14 and r16, ends on an SRAM read address pin), the proc_clk insertion delay and
-skew (the latest sinks are SRAM clock pins), the power of the SRAMs and the IR drop,
-which is worst over an SRAM. The kit's behavioural model of the SRAM has other pins
-and other write behaviour, so the top's simulations must compile the project's model
+therefore an estimate. That includes timing of the bank paths (the worst hold on an
+SRAM pin is +12.9 ps at FF, on a read enable), the proc_clk insertion delay and skew
+(the SRAM clock pins are among the latest sinks), the power of the SRAMs and the IR
+drop, which is worst over an SRAM. The block's worst setup and hold paths do not
+touch an SRAM. The kit's behavioural model of the SRAM has other pins and other write
+behaviour, so the top's simulations must compile the project's model
 (``rtl/macros/fakeregfile_128x64.v``) instead.
 
 Open points
 -----------
 
-These points remain open at r16 and concern the top.
+These points remain open at r17 and concern the top.
 
 * One extraction stands for SS, TT and FF because the platform has a single rule
   set, so only the cell delays differ between the corners, in the SPEF views and in
   the timing models alike.
-* Mutant 109 of sign-off's mutant check (a redundant SRAM read in slot 6) survives.
-  It changes the SRAM read activity only, with no effect on any register, status
-  word, bin or port, so it does not concern the top's simulations.
+* ``make check-views-sdc`` and ``make check-views-lib`` fail on r17. In shift mode at
+  SS, 614 port paths of the shift SDC view are up to 1.19 ps off sign-off, with at
+  least 4.86 ns of slack on each (see Hand-off views and Timing models). The timing
+  models themselves match the flat timing within 0.24 ps.
+* Port registers are not all within 20 um of their pins (DR-22). On r17, 36 of the
+  480 lane input registers stand farther, up to 87.5 um. Each of them meets setup
+  at every corner (see Port budgets).
