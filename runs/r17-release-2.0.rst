@@ -182,13 +182,15 @@ made in this run, and the views are those that sign-off's rebuilt check passed.
 Not done or unchecked
 ---------------------
 
+* ``make ci`` from a clean clone of 096defa, with an empty HOME and build folder, passed
+  its 21 steps in 1,521 s; it runs no layout stage past placement.
+
 * The deck runs on 50 of the die's 247 windows a draw. Two more draws, ``signoff run
   --only drc --seed 2`` and ``--seed 3``, passed as well (44,207 and 43,473 markers of
   the unjudged stock rules); their overlap was not counted.
 * The release run from a clean checkout with ``--release`` was not made in this
   session. The build folder here was empty at the start, but it was the working
   checkout.
-* CI's time with its new steps is not yet measured.
 * The fault of DR-25 was reported at AGGRESSORS 4 as well; the bench is built only at 7.
 * Arms raised in the first host_clk cycles of a configuration write are accepted with
   the old configuration; the register map now says so (a write during an acquisition),

@@ -123,7 +123,6 @@ Open or not done:
 * The spare bound of 30 um holds with any one group used up (24.76 um worst on 2.0),
   but on 1.2 it did not hold when several groups along the south edge were used
   (33.6 um with three TIEHIs of the south row taken); not measured on 2.0.
-* CI's time with its present steps is not yet measured.
 * The DR-25 fault was reported at AGGRESSORS 4 too; the bench is built at 7 only. An
   arm on acq_arm in the first cycles of a configuration write is accepted with the
   old configuration (the register map counts it as a write during an acquisition),
@@ -180,7 +179,7 @@ Python 3.
 | `make mode-timing DATABASE=... [PROPAGATED=1] [SPEF=...]` | setup and hold per mode and clock, one corner per session |
 | `make outline` | rewrites flow/outline.mk from the synthesized netlist (done at RTL freeze) |
 | `make picture` | layout picture of the final database |
-| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants of rtl/ through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the revision check, the scan shift on the placed netlist, outline and cell mix and the random-start reset check, each also on its bad inputs; the steps run in lanes side by side within 15 threads (ci.mk), each step's log is printed whole when it ends, and the log closes on `N passed, M failed`; its time with these steps is not yet measured (33 minutes with the ECO steps, on this machine beside an 8-thread flow run) |
+| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants of rtl/ through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the revision check, the scan shift on the placed netlist, outline and cell mix and the random-start reset check, each also on its bad inputs; the steps run in lanes side by side within 15 threads (ci.mk), each step's log is printed whole when it ends, and the log closes on `N passed, M failed`; 25 minutes (1,521 s) from a clean clone of 096defa with an empty HOME and an empty build folder, 21 steps, all passing, on this machine with nothing else running (the place step is the longest lane) |
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
 
 The project's own checks, for what `signoff` does not measure:
