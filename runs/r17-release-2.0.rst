@@ -184,6 +184,8 @@ Not done or unchecked
 
 * ``make ci`` from a clean clone of 096defa, with an empty HOME and build folder, passed
   its 21 steps in 1,521 s; it runs no layout stage past placement.
+* ``make test-own-checks`` on r17's layout passed: every own check failed on its bad
+  inputs (clock tree, pulse, scan, reset, cell mix and spare cases).
 
 * The deck runs on 50 of the die's 247 windows a draw. Two more draws, ``signoff run
   --only drc --seed 2`` and ``--seed 3``, passed as well (44,207 and 43,473 markers of
