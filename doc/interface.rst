@@ -157,6 +157,17 @@ reset. fe_clk comes from the front end's CDR and stops while a lane has no signa
 an access to an fe register waits until it runs again. Unmapped addresses read 0,
 ignore writes and complete in 2 host_clk cycles.
 
+The bounds above are longer just after a reset. After any reset the host domain sends
+the whole configuration to fe and proc again. A configuration write waits for that
+reload before its own load, and a transfer to proc waits until proc holds the
+configuration, so a written value is never lost or overwritten by the reload. While
+every clock runs, a transfer raised or pending when a reset ends completes within 20
+host_clk cycles of the release, for every reset port and every register, counted from
+the last release when several resets end. A transfer raised later completes within
+those 20 cycles or within its own bound above, whichever ends later. For example, a
+configuration write raised in the first host_clk cycle after a host reset raises
+``host_ack`` at the 18th host_clk edge after the release.
+
 Registers
 ~~~~~~~~~
 
@@ -483,7 +494,7 @@ Requests that meet
      - Completes; the running acquisition keeps the limit copied at its arm
    * - Configuration write while fe or proc is in reset
      - ``host_ack`` waits until every domain has left reset and holds the whole
-       configuration, and follows within 20 host_clk cycles of the last release
+       configuration, within the bound that Register port gives after a reset
    * - Any access to a register of fe or proc while that domain is in reset
      - A request not yet answered when the reset comes is answered after the reset,
        so ``host_ack`` waits until the domain has left reset. An answer given before
