@@ -90,7 +90,8 @@
       "+test=scan",
       "+test=requests",
       "+test=registers",
-      "+test=stopped_fe"
+      "+test=stopped_fe",
+      "+test=config_arm"
     ]
   },
   "spec": "doc/plan.rst",

@@ -138,6 +138,7 @@ module kluang_xce_tb;
 
   // clocks
   int fe_period_ps = 941;
+  int fe_slowest_ps = 0;
   int proc_period_ps = 941;
   int proc_nominal_ps = 941;
   int host_period_ps = 8000;
@@ -147,15 +148,19 @@ module kluang_xce_tb;
   bit clocks_on = 1'b0;
   bit fe_clock_held = 1'b0;
 
+  // With fe_slowest_ps set, every fe_clk cycle takes its own period between fe_period_ps
+  // and fe_slowest_ps, as the CDR clock may.
   initial begin : fe_clock_source
+    int cycle_ps;
     wait (clocks_on);
     #(fe_phase_ps / 1000.0);
     forever begin
       wait (!fe_clock_held);
+      cycle_ps = fe_slowest_ps > fe_period_ps ? $urandom_range(fe_period_ps, fe_slowest_ps) : fe_period_ps;
       fe_clk = 1'b1;
-      #((fe_period_ps / 2) / 1000.0);
+      #((cycle_ps / 2) / 1000.0);
       fe_clk = 1'b0;
-      #((fe_period_ps - fe_period_ps / 2) / 1000.0);
+      #((cycle_ps - cycle_ps / 2) / 1000.0);
     end
   end
 
@@ -2042,6 +2047,232 @@ module kluang_xce_tb;
     expect_register(VICTIM, case_word(4, F_VICTIM), 32'hFFFFFFFF, what);
   endtask
 
+  // arm on acq_arm against a configuration write
+  realtime arm_sample = 0.0;
+
+  always @(posedge proc_clk)
+    if (acq_arm)
+      arm_sample = $realtime;
+
+  function automatic logic [31:0] changed_value(input logic [15:0] address, input logic [31:0] current);
+    logic [31:0] value;
+    case (address)
+      VICTIM: value = (current + $urandom_range(1, LANES - 1)) % LANES;
+      PRBS: value = current ^ $urandom_range(1, 32'hFFFFFF);
+      default: begin
+        value = $urandom & 32'h3F07;
+        if (value == current)
+          value = value ^ 32'h1;
+      end
+    endcase
+    return value;
+  endfunction
+
+  // the step-th of steps equal parts of the range, at a random point within it
+  function automatic realtime random_ns(input realtime low, input realtime high, input int step, input int steps);
+    realtime width;
+    width = (high - low) / steps;
+    return low + step * width + $urandom_range(0, int'(width * 1000.0)) / 1000.0;
+  endfunction
+
+  function automatic string ns_text(input realtime value);
+    return value > -1.0e8 && value < 1.0e8 ? $sformatf("%0.2f ns", value) : "none";
+  endfunction
+
+  // Offsets are in ns from host_req rising. The bound counts its two proc_clk cycles from
+  // the first proc_clk edge after the third host_clk cycle, where the synchronizer into
+  // proc first samples the write, so an arm sampled after that must be ignored.
+  task automatic config_arm_sweep(input string part, input int trials);
+    logic [15:0] address;
+    logic [31:0] current;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] data;
+    bit completed;
+    bit accepted;
+    bit done_early;
+    string what;
+    realtime offset;
+    realtime request;
+    realtime sampled;
+    realtime acknowledged;
+    realtime ready;
+    realtime bound;
+    realtime started;
+    int before_request;
+    int ignored;
+    int after_ready;
+    int either;
+    realtime latest_accepted;
+    realtime earliest_ignored;
+    realtime latest_ignored_after_ack;
+    realtime earliest_accepted_after_ack;
+    realtime bound_low;
+    realtime bound_high;
+    realtime ack_low;
+    realtime ack_high;
+    realtime ready_latest;
+    int reads_latest;
+    before_request = 0;
+    ignored = 0;
+    after_ready = 0;
+    either = 0;
+    latest_accepted = -1.0e9;
+    earliest_ignored = 1.0e9;
+    latest_ignored_after_ack = -1.0e9;
+    earliest_accepted_after_ack = 1.0e9;
+    bound_low = 1.0e9;
+    bound_high = -1.0e9;
+    ack_low = 1.0e9;
+    ack_high = -1.0e9;
+    ready_latest = -1.0e9;
+    reads_latest = 0;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      case (trial % 4)
+        0: offset = random_ns(-4.0, 4.0, trial / 4, trials / 4);
+        1: offset = random_ns(4.0, 40.0, trial / 4, trials / 4);
+        2: offset = random_ns(40.0, 140.0, trial / 4, trials / 4);
+        default: offset = random_ns(-4.0, 400.0, trial / 4, trials / 4);
+      endcase
+      case ($urandom_range(0, 2))
+        0: address = VICTIM;
+        1: address = PRBS;
+        default: address = SLOT_BASE + 16'($urandom_range(0, AGGRESSORS - 1));
+      endcase
+      what = $sformatf("%s trial %0d, %s written", part, trial, register_name(address));
+      read_register(address, current);
+      value = changed_value(address, current);
+      expect_register(STATUS, DONE | STOPPED | CONFIG_READY, 32'hFF, {what, ", idle before the write"});
+
+      // write, STATUS until CONFIG_READY, the bound, and the arm
+      @(negedge host_clk);
+      request = $realtime + 2.0 * host_period_ps / 1000.0;
+      ready = -1.0;
+      done_early = 1'b0;
+      fork
+        begin
+          repeat (2) @(negedge host_clk);
+          host_transfer(1'b1, address, value, data, completed, 1'b1);
+          acknowledged = ack_rise;
+          if (!completed)
+            fail({what, ": the write was not completed"});
+          for (int reads = 0; reads < 40 && ready < 0.0; reads++) begin
+            started = $realtime;
+            read_register(STATUS, status);
+            if (status & CONFIG_READY) begin
+              ready = ack_rise;
+              reads_latest = reads + 1 > reads_latest ? reads + 1 : reads_latest;
+            end else if (started - acknowledged >= 24.0 * host_period_ps / 1000.0) begin
+              fail($sformatf("%s: STATUS %03h read from %0.1f ns after host_ack, CONFIG_READY still clear", what,
+                             status, started - acknowledged));
+              break;
+            end
+          end
+        end
+        begin
+          #(request + 3.0 * host_period_ps / 1000.0 - $realtime);
+          repeat (3) @(posedge proc_clk);
+          bound = $realtime;
+        end
+        begin
+          if (request + offset - 1.0 > $realtime)
+            #(request + offset - 1.0 - $realtime);
+          pulse_arm();
+          sampled = arm_sample;
+          done_early = !acq_done;
+          @(negedge proc_clk);
+          accepted = !acq_done;
+        end
+      join
+
+      // classification by what the port shows
+      if (done_early)
+        fail($sformatf("%s: acq_done fell at the edge that sampled the arm", what));
+      if (accepted) begin
+        if (sampled < acknowledged)
+          latest_accepted = sampled - request > latest_accepted ? sampled - request : latest_accepted;
+        else if (sampled - acknowledged < earliest_accepted_after_ack)
+          earliest_accepted_after_ack = sampled - acknowledged;
+      end else begin
+        ignored++;
+        if (sampled - request < earliest_ignored)
+          earliest_ignored = sampled - request;
+        if (sampled > acknowledged && sampled - acknowledged > latest_ignored_after_ack)
+          latest_ignored_after_ack = sampled - acknowledged;
+      end
+      if (sampled < request) begin
+        before_request++;
+        if (!accepted)
+          fail($sformatf("%s: arm sampled %0.2f ns before host_req rose was ignored", what, request - sampled));
+      end else if (sampled > bound && sampled < acknowledged) begin
+        if (accepted)
+          fail($sformatf("%s: arm sampled %0.2f ns after host_req rose was accepted, the bound is %0.2f ns and host_ack came at %0.2f ns",
+                         what, sampled - request, bound - request, acknowledged - request));
+      end else if (ready >= 0.0 && sampled > ready) begin
+        after_ready++;
+        if (!accepted)
+          fail($sformatf("%s: arm sampled %0.2f ns after a STATUS read showed CONFIG_READY was ignored", what,
+                         sampled - ready));
+      end else begin
+        either++;
+      end
+      bound_low = bound - request < bound_low ? bound - request : bound_low;
+      bound_high = bound - request > bound_high ? bound - request : bound_high;
+      ack_low = acknowledged - request < ack_low ? acknowledged - request : ack_low;
+      ack_high = acknowledged - request > ack_high ? acknowledged - request : ack_high;
+      if (ready >= 0.0 && ready - acknowledged > ready_latest)
+        ready_latest = ready - acknowledged;
+
+      // the new value holds, and an accepted arm accumulates edges to STOPPED without a flag
+      expect_register(address, value, 32'hFFFFFFFF, what);
+      if (accepted) begin
+        wait_running();
+        expect_register(STATUS, RUNNING | CONFIG_READY, 32'hFF, {what, ", running after the load"});
+        repeat (64) @(negedge fe_clk);
+        pulse_stop();
+        wait_done();
+        check_end(STOPPED, -1, 0, what);
+        read_register(EDGE_COUNT, data);
+        if (data == '0)
+          fail($sformatf("%s: no victim edge accumulated", what));
+      end else begin
+        expect_register(STATUS, DONE | STOPPED | CONFIG_READY, 32'hFF, {what, ", arm ignored"});
+        if (!acq_done)
+          fail($sformatf("%s: acq_done low after an ignored arm", what));
+      end
+    end
+
+    $display("%s: %0d arms, %0d sampled before host_req, %0d after CONFIG_READY was read back, %0d ignored, %0d free",
+             part, trials, before_request, after_ready, ignored, either);
+    $display("%s: latest accepted arm %s and earliest ignored %s after host_req rose, bound %0.2f to %0.2f ns", part,
+             ns_text(latest_accepted), ns_text(earliest_ignored), bound_low, bound_high);
+    $display("%s: host_ack %0.1f to %0.1f ns after host_req, latest ignored arm %s and earliest accepted %s after host_ack",
+             part, ack_low, ack_high, ns_text(latest_ignored_after_ack), ns_text(earliest_accepted_after_ack));
+    $display("%s: CONFIG_READY read back within %0.1f ns of host_ack, by the STATUS read %0d after it", part,
+             ready_latest, reads_latest);
+    if (!before_request || !ignored || !after_ready)
+      fail($sformatf("%s: the sweep missed a region (%0d before host_req, %0d ignored, %0d after CONFIG_READY)", part,
+                     before_request, ignored, after_ready));
+  endtask
+
+  task automatic test_config_arm();
+    power_on();
+    pulse_arm();
+    wait_running();
+    pulse_stop();
+    wait_done();
+    check_end(STOPPED, 0, 0, "first acquisition");
+    noise_on = 1'b1;
+    config_arm_sweep("fe_clk 941 ps", 128);
+
+    // every fe_clk cycle between 941 and 1,883 ps
+    fe_slowest_ps = 1883;
+    repeat (64) @(negedge fe_clk);
+    config_arm_sweep("fe_clk 941 to 1,883 ps", 64);
+    noise_on = 1'b0;
+  endtask
+
   // watchdog and dispatch
   initial begin : run
     real period_ns;
@@ -2100,6 +2331,7 @@ module kluang_xce_tb;
       "requests": test_requests();
       "registers": test_registers();
       "stopped_fe": test_stopped_fe();
+      "config_arm": test_config_arm();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -123,10 +123,14 @@ Open or not done:
 * The spare bound of 30 um holds with any one group used up (24.76 um worst on 2.0),
   but on 1.2 it did not hold when several groups along the south edge were used
   (33.6 um with three TIEHIs of the south row taken); not measured on 2.0.
-* The DR-25 fault was reported at AGGRESSORS 4 too; the bench is built at 7 only. An
-  arm on acq_arm in the first cycles of a configuration write is accepted with the
-  old configuration (the register map counts it as a write during an acquisition),
-  and no test drives that window.
+* The DR-25 fault was reported at AGGRESSORS 4 too; the bench is built at 7 only.
+* The bench's config_arm run sweeps acq_arm across a configuration write. It reads the
+  register map's bound for CONFIG_READY (3 host_clk and 2 proc_clk cycles after
+  ``host_req``) generously, counting the proc_clk cycles from the synchronizer's first
+  sample, so an RTL whose level fell one host_clk cycle late would still pass. STATUS
+  can't be read while the write holds the port, so CONFIG_READY low is seen only
+  through the ignored arms, and an arm between ``host_ack`` and the STATUS read that
+  shows CONFIG_READY again is not judged.
 * Mutant 104 (func_closed's reset taken out) survives; it gates the scan clock only
   together with scan_mode, where the gate reset is held off, so it can't reach a port
   (r11 record).
@@ -181,6 +185,7 @@ Python 3.
 | `make picture` | layout picture of the final database |
 | `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants of rtl/ through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the revision check, the scan shift on the placed netlist, outline and cell mix and the random-start reset check, each also on its bad inputs; the steps run in lanes side by side within 15 threads (ci.mk), each step's log is printed whole when it ends, and the log closes on `N passed, M failed`; 25 minutes (1,521 s) from a clean clone of 096defa with an empty HOME and an empty build folder, 21 steps, all passing, on this machine with nothing else running (the place step is the longest lane) |
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
+| `tests/cases/config_arm/run.sh` | the bench's config_arm run on rtl/, which must pass, and on its bad RTL, which must fail (by hand, not in `make ci`; about 4 minutes) |
 
 The project's own checks, for what `signoff` does not measure:
 
