@@ -3,7 +3,13 @@
 // Kluang-XCE top-level testbench, one run per +test=NAME, expected values from the reference model
 module kluang_xce_tb;
 
+  // Another size is built with -DKLUANG_XCE_AGGRESSORS=N. The default build sets no
+  // parameter on the instance, so that a netlist of the block fits it too.
+`ifdef KLUANG_XCE_AGGRESSORS
+  localparam int AGGRESSORS = `KLUANG_XCE_AGGRESSORS;
+`else
   localparam int AGGRESSORS = 7;
+`endif
   localparam int BANKS = 2 * AGGRESSORS;
   localparam int LANES = 8;
 
@@ -104,7 +110,11 @@ module kluang_xce_tb;
   logic scan_capture_fe = 1'b0;
   logic scan_capture_proc = 1'b0;
 
+`ifdef KLUANG_XCE_AGGRESSORS
+  kluang_xce #(.AGGRESSORS(AGGRESSORS)) dut (
+`else
   kluang_xce dut (
+`endif
     .fe_clk(fe_clk),
     .proc_clk(proc_clk),
     .host_clk(host_clk),
@@ -2279,6 +2289,8 @@ module kluang_xce_tb;
     realtime watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("sweep=%s", sweep));
+    if (AGGRESSORS != 7)
+      case_dir = $sformatf("tests/cases/bench_aggressors%0d", AGGRESSORS);
     void'($value$plusargs("case_dir=%s", case_dir));
     if (!$value$plusargs("seed=%d", seed))
       seed = 1 + test_name.len() * 7919;
