@@ -22,6 +22,11 @@ NO_INDEX = 0xFFFFFFFF
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
+def configuration(slots=None, **fields):
+    """A model configuration; slots past the model's AGGRESSORS are left out."""
+    return xce.Config(slots=slots[:xce.AGGRESSORS] if slots is not None else None, **fields)
+
+
 def clip8(value):
     return max(-128, min(127, int(round(value))))
 
@@ -241,8 +246,8 @@ def random_prbs(rng):
 
 def build_workload():
     run = RunFiles("workload")
-    config = xce.Config(victim=2, prbs=list(range(8)),
-                        slots=[(0, 3), (1, -5), (3, 0), (4, 12), (5, -20), (6, 31), (7, -7)], edge_limit=10000)
+    config = configuration(victim=2, prbs=list(range(8)),
+                           slots=[(0, 3), (1, -5), (3, 0), (4, 12), (5, -20), (6, 31), (7, -7)], edge_limit=10000)
     rng = random.Random(1001)
 
     def build(traffic):
@@ -280,9 +285,9 @@ def build_workload():
 def build_resets():
     run = RunFiles("resets")
     rng = random.Random(2002)
-    first = xce.Config(victim=5, prbs=random_prbs(rng),
-                       slots=[(6, -2), (7, 9), (0, 0), (1, -31), (2, 20), (4, -9), (3, 14)])
-    default = xce.Config()
+    first = configuration(victim=5, prbs=random_prbs(rng),
+                          slots=[(6, -2), (7, 9), (0, 0), (1, -31), (2, 20), (4, -9), (3, 14)])
+    default = configuration()
 
     def long_traffic(traffic):
         traffic.prbs(260)
@@ -319,10 +324,10 @@ def build_short_resets():
     run = RunFiles("short_resets")
     rng = random.Random(3003)
     configs = [
-        xce.Config(victim=1, prbs=random_prbs(rng), slots=[(0, 5), (2, -3), (3, 0), (4, 7), (6, -12), (7, 30), (5, -19)],
-                   edge_limit=12),
-        xce.Config(victim=4, prbs=random_prbs(rng), slots=[(5, 1), (7, -8), (1, 0), (0, -32), (3, 15), (2, 2), (6, 23)],
-                   edge_limit=12),
+        configuration(victim=1, prbs=random_prbs(rng),
+                      slots=[(0, 5), (2, -3), (3, 0), (4, 7), (6, -12), (7, 30), (5, -19)], edge_limit=12),
+        configuration(victim=4, prbs=random_prbs(rng),
+                      slots=[(5, 1), (7, -8), (1, 0), (0, -32), (3, 15), (2, 2), (6, 23)], edge_limit=12),
     ]
     streams = [stream(config, 3100 + i, lambda traffic: traffic.hold(12, [4 + 9 * i, 21 - 5 * i]))
                for i, config in enumerate(configs)]
@@ -342,10 +347,10 @@ def build_short_resets():
 def build_reconfig():
     run = RunFiles("reconfig")
     rng = random.Random(4004)
-    first = xce.Config(victim=3, prbs=random_prbs(rng),
-                       slots=[(0, -32), (3, 0), (7, 31), (7, -1), (5, 17), (1, -13), (2, -11)], edge_limit=250)
-    second = xce.Config(victim=6, prbs=random_prbs(rng),
-                        slots=[(6, 0), (2, 31), (4, -32), (0, 5), (0, 5), (3, -16), (1, 9)], edge_limit=220)
+    first = configuration(victim=3, prbs=random_prbs(rng),
+                          slots=[(0, -32), (3, 0), (7, 31), (7, -1), (5, 17), (1, -13), (2, -11)], edge_limit=250)
+    second = configuration(victim=6, prbs=random_prbs(rng),
+                           slots=[(6, 0), (2, 31), (4, -32), (0, 5), (0, 5), (3, -16), (1, 9)], edge_limit=220)
 
     def first_traffic(traffic):
         traffic.prbs(60, victim_rate=0.8)
@@ -414,7 +419,7 @@ def build_prbs():
     gap = [xce.Word() for _ in range(8)]
 
     for round_index in range(8):
-        config = xce.Config(prbs=[(lane + round_index) % 8 for lane in range(xce.LANES)])
+        config = configuration(prbs=[(lane + round_index) % 8 for lane in range(xce.LANES)])
         tail = 160 if round_index in (0, 7) else 0
         words = prbs_words(config, rng, 100 + tail)
         checkers = [xce.LaneChecker(code) for code in config.prbs]
@@ -481,8 +486,8 @@ def build_prbs():
 def build_overflow():
     run = RunFiles("overflow")
     rng = random.Random(6006)
-    config = xce.Config(victim=7, prbs=random_prbs(rng),
-                        slots=[(0, 0), (1, 1), (2, -1), (3, 8), (4, -8), (5, 31), (6, -3)])
+    config = configuration(victim=7, prbs=random_prbs(rng),
+                           slots=[(0, 0), (1, 1), (2, -1), (3, 8), (4, -8), (5, 31), (6, -3)])
     tie, amp = -77, 93
 
     def overflow_traffic(traffic):
@@ -497,8 +502,8 @@ def build_overflow():
     run.add_case("overflow", config, run.add_stream(overflow.words), checks, edges=overflow.victim_edges(),
                  aux=(tie & 0xFF, amp & 0xFF))
 
-    slow = xce.Config(victim=0, prbs=random_prbs(rng),
-                      slots=[(1, -4), (2, 4), (3, -17), (4, 17), (0, 0), (7, 12), (6, 2)], edge_limit=300)
+    slow = configuration(victim=0, prbs=random_prbs(rng),
+                         slots=[(1, -4), (2, 4), (3, -17), (4, 17), (0, 0), (7, 12), (6, 2)], edge_limit=300)
 
     def slow_traffic(traffic):
         traffic.prbs(40)
@@ -520,8 +525,8 @@ def build_overflow():
 def build_scan():
     run = RunFiles("scan")
     rng = random.Random(7007)
-    config = xce.Config(victim=6, prbs=random_prbs(rng),
-                        slots=[(0, 2), (1, -2), (2, 0), (3, 6), (4, -6), (5, 13), (6, -24)], edge_limit=64)
+    config = configuration(victim=6, prbs=random_prbs(rng),
+                           slots=[(0, 2), (1, -2), (2, 0), (3, 6), (4, -6), (5, 13), (6, -24)], edge_limit=64)
 
     def traffic_of(positions):
         return lambda traffic: (traffic.prbs(40), traffic.hold(24, positions))
@@ -542,10 +547,11 @@ def build_scan():
 def build_requests():
     run = RunFiles("requests")
     rng = random.Random(8008)
-    config = xce.Config(victim=4, prbs=random_prbs(rng),
-                        slots=[(4, 0), (0, -7), (1, 3), (2, 26), (3, -19), (5, 9), (6, -13)], edge_limit=80)
-    changed = xce.Config(victim=1, prbs=random_prbs(rng),
-                         slots=[(7, 4), (6, -4), (1, 0), (5, -25), (0, 25), (2, 0), (3, -28)], edge_limit=xce.EDGE_LIMIT_MAX)
+    config = configuration(victim=4, prbs=random_prbs(rng),
+                           slots=[(4, 0), (0, -7), (1, 3), (2, 26), (3, -19), (5, 9), (6, -13)], edge_limit=80)
+    changed = configuration(victim=1, prbs=random_prbs(rng),
+                            slots=[(7, 4), (6, -4), (1, 0), (5, -25), (0, 25), (2, 0), (3, -28)],
+                            edge_limit=xce.EDGE_LIMIT_MAX)
 
     base = stream(config, 8100, lambda traffic: (traffic.prbs(50), traffic.hold(30, [12, 13])))
     result_base = acquire(config, (config, base.words))
@@ -613,8 +619,8 @@ def build_requests():
 def build_registers():
     run = RunFiles("registers")
     rng = random.Random(9009)
-    config = xce.Config(victim=0, prbs=random_prbs(rng),
-                        slots=[(1, -1), (2, 1), (3, -3), (4, 3), (5, -5), (6, 5), (4, 19)], edge_limit=48)
+    config = configuration(victim=0, prbs=random_prbs(rng),
+                           slots=[(1, -1), (2, 1), (3, -3), (4, 3), (5, -5), (6, 5), (4, 19)], edge_limit=48)
     base = stream(config, 9100, lambda traffic: (traffic.prbs(24), traffic.hold(24, [20])))
     result = acquire(config, (config, base.words))
     run.add_case("base", config, run.add_stream(base.words), exact_checks(result.banks), edges=base.victim_edges())
@@ -635,10 +641,10 @@ def outdated_places(config, words, first, last):
 def build_stopped_fe():
     run = RunFiles("stopped_fe")
     rng = random.Random(10010)
-    before = xce.Config(victim=3, prbs=random_prbs(rng),
-                        slots=[(0, 4), (1, -6), (2, 0), (4, 11), (5, -17), (6, 29), (7, -2)], edge_limit=40)
-    default = xce.Config()
-    written = xce.Config(victim=6)
+    before = configuration(victim=3, prbs=random_prbs(rng),
+                           slots=[(0, 4), (1, -6), (2, 0), (4, 11), (5, -17), (6, 29), (7, -2)], edge_limit=40)
+    default = configuration()
+    written = configuration(victim=6)
 
     # The host reset starts at word 40 of the interrupted stream and fe_clk stops 34 to 52
     # words later, so the words left in fe's pipeline lie between 64 and 95.
@@ -675,9 +681,18 @@ BUILDERS = (build_workload, build_resets, build_short_resets, build_reconfig, bu
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "bench"))
-    parser.add_argument("--bad", default=os.path.join(ROOT, "tests", "cases", "bench_bad"))
+    parser.add_argument("--aggressors", type=int, default=xce.AGGRESSORS, choices=range(4, 8),
+                        help="slot count of the bench build; other than 7, every slot list keeps its first slots")
+    parser.add_argument("--out", help="tests/cases/bench, or tests/cases/bench_aggressorsN at another count")
+    parser.add_argument("--bad", help="tests/cases/bench_bad at 7, none at another count")
     arguments = parser.parse_args()
+    default_size = arguments.aggressors == xce.AGGRESSORS
+    xce.set_aggressors(arguments.aggressors)
+    if arguments.out is None:
+        folder = "bench" if default_size else "bench_aggressors%d" % arguments.aggressors
+        arguments.out = os.path.join(ROOT, "tests", "cases", folder)
+    if arguments.bad is None and default_size:
+        arguments.bad = os.path.join(ROOT, "tests", "cases", "bench_bad")
 
     listing = []
     for builder in BUILDERS:
@@ -690,7 +705,7 @@ def main():
             listing.append("  case %d %s: %d words, %d edges, %d checks" % (number, name, record[fields + 2],
                                                                            record[fields + 5], record[fields + 4]))
         # one flipped expected count, for seeing the bench fail
-        if run.name == "reconfig":
+        if run.name == "reconfig" and arguments.bad:
             run.write(arguments.bad, corrupt=True)
     with open(os.path.join(arguments.out, "index.txt"), "w") as stream_file:
         stream_file.write("\n".join(listing) + "\n")

@@ -53,6 +53,15 @@ PRBS_TAPS = {
 }
 
 
+def set_aggressors(count):
+    """Sizes the model for a build of the block with another AGGRESSORS."""
+    global AGGRESSORS, BANKS, PARAMS_VALUE
+    assert 4 <= count <= 7
+    AGGRESSORS = count
+    BANKS = 2 * count
+    PARAMS_VALUE = LAYOUT_REVISION << 8 | AGGRESSORS
+
+
 def bin_address(bank, bin_index, half):
     return BIN_BASE + bank * 256 + bin_index * 2 + half
 
