@@ -219,5 +219,29 @@ class BusImage(unittest.TestCase):
         self.assertEqual(xce.PARAMS_VALUE, 0x207)
 
 
+class FourSlots(unittest.TestCase):
+
+    def setUp(self):
+        xce.set_aggressors(4)
+
+    def tearDown(self):
+        xce.set_aggressors(7)
+
+    def test_size(self):
+        self.assertEqual(xce.PARAMS_VALUE, 0x204)
+        self.assertEqual(sorted(xce.Config().registers())[-1], xce.SLOT_BASE + 3)
+        with self.assertRaises(AssertionError):
+            xce.Config(slots=[(1, 0)] * 7)
+
+    def test_banks_past_the_last_slot(self):
+        edges = xce.form_edges(one_slot(0), steady_stream(0b101000))
+        self.assertEqual(len(edges[0].bins), 4)
+        banks = xce.Banks()
+        banks.add(edges[0])
+        self.assertEqual(banks.word(0, edges[0].bins[0]) & 0x1FFFFF, 1)
+        self.assertEqual(banks.word(8, edges[0].bins[0]), 0)
+        self.assertEqual(max(bank for bank, _ in banks.touched()), 7)
+
+
 if __name__ == "__main__":
     unittest.main()
