@@ -29,13 +29,16 @@ ci-function:
 	@$(STEP) function signoff run signoff/kluang_xce.toml --only lock,design,bench,coverage,mutants \
 	  -j 4 --out $(CI_OUT)/function
 
-# RTL checks, each also on its bad inputs
+# RTL checks, each also on its bad inputs, and the bench at AGGRESSORS 4
 ci-rtl:
 	@$(STEP) reset-xcheck env RESET_BUILD=$(CI_OUT)/reset scripts/reset_xcheck.sh
 	@$(STEP) reset-cases env RESET_BUILD=$(CI_OUT)/reset_cases tests/cases/reset/run.sh
 	@$(STEP) pulse env PULSE_JOBS=3 PULSE_BUILD=$(CI_OUT)/pulse scripts/pulse_check.sh --rtl
 	@$(STEP) pulse-cases env PULSE_JOBS=3 $(CI_MAKE) test-pulse-rtl
 	@$(STEP) revision-cases env REVISION_BUILD=$(CI_OUT)/revision tests/cases/revision/run.sh rtl
+	@$(STEP) config-arm-cases env CONFIG_ARM_JOBS=3 CONFIG_ARM_BUILD=$(CI_OUT)/config_arm tests/cases/config_arm/run.sh
+	@$(STEP) bench-aggressors4 env BENCH_AGGRESSORS4_JOBS=3 BENCH_AGGRESSORS4_BUILD=$(CI_OUT)/bench_aggressors4 \
+	  tests/cases/bench_aggressors4/run.sh
 
 ci-place:
 	@$(STEP) place $(CI_MAKE) place NUM_CORES=8
