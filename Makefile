@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts grt route final signoff own-checks picture outline ci-own test-pulse-rtl test-own-checks ci check-placed test-check-placed check-floorplan test-floorplan-check mode-timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff own-checks picture outline ci-own test-pulse-rtl test-own-checks ci check-placed test-check-placed lane-distance test-lane-distance check-floorplan test-floorplan-check mode-timing clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.odb
@@ -173,6 +173,16 @@ check-placed:
 # the same check with a constraint that names a port the design lacks, which must fail it
 test-check-placed:
 	tests/cases/placed/run.sh $(RESULTS)/3_place.odb
+
+# lane port registers within 20 um of their pins (DR-22), on the placed design or DATABASE
+LANE_DATABASE = $(if $(DATABASE),$(DATABASE),$(RESULTS)/3_place.odb)
+lane-distance:
+	DATABASE=$(LANE_DATABASE) $(OPENROAD) -exit -no_init -threads 2 scripts/lane_register_distance.tcl
+
+# the same check with every port register moved beside its pin, which must pass it, and
+# with one 30 um away, which must fail it
+test-lane-distance:
+	DATABASE=$(LANE_DATABASE) tests/cases/lane_register_distance/run.sh
 
 # setup and hold per mode at SS and FF, one session a mode and corner
 mode-timing:
