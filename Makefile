@@ -40,15 +40,20 @@ final: $(RESULTS)/6_final.odb
 # scripts and of the stage before, named relative to the checkout, so that a
 # build folder serves a checkout in another folder, and is rewritten only when
 # that differs.
-stage_settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|final)$$/ { section = substr($$0, 3) } \
-  section == "" || section == "$(1)"' flow/config.mk
+# The lane port regions' block in config.mk, from its heading to the blank line after
+# it, enters the placement stamp only when LANE_PORT_REGIONS=1, so that the default
+# flow's stamps stay as they were before the block was added.
+stage_settings = awk -v regions=$(if $(filter 1,$(LANE_PORT_REGIONS)),on,off) \
+  '/^\# (synthesis|floorplan|placement|clock tree|routing|final)$$/ { section = substr($$0, 3) } \
+  /^\# lane port regions/ { skip = regions == "off" } skip && /^$$/ { skip = 0; next } \
+  !skip && (section == "" || section == "$(1)")' flow/config.mk
 
 define newline
 
 
 endef
 COMMAND_SETTINGS = $(foreach name,$(sort $(.VARIABLES)),$(if $(filter command line,$(origin $(name))), \
-  $(if $(filter-out NUM_CORES WORK_HOME RECORD SIGNOFF_CORES DATABASE SPEF PROPAGATED,$(name)),$(name) = $($(name))$(newline))))
+  $(if $(filter-out NUM_CORES WORK_HOME RECORD SIGNOFF_CORES DATABASE SPEF PROPAGATED LANE_PORT_REGIONS,$(name)),$(name) = $($(name))$(newline))))
 
 define stamp
 	$(file >$@.new,$(COMMAND_SETTINGS))
@@ -99,7 +104,8 @@ outline: $(RESULTS)/1_synth.odb
 
 # placement
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,placement,$(STAMPS)/floorplan.sha flow/global_place_post.tcl flow/clock_roots.tcl flow/scan_stitch.tcl flow/place_report.tcl)
+	$(call stamp,placement,$(STAMPS)/floorplan.sha flow/global_place_post.tcl flow/clock_roots.tcl flow/scan_stitch.tcl flow/place_report.tcl \
+	  $(if $(filter 1,$(LANE_PORT_REGIONS)),flow/lane_port_stitch.tcl flow/lane_port_regions.tcl))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) do-place
