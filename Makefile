@@ -40,13 +40,8 @@ final: $(RESULTS)/6_final.odb
 # scripts and of the stage before, named relative to the checkout, so that a
 # build folder serves a checkout in another folder, and is rewritten only when
 # that differs.
-# The lane port regions' block in config.mk, from its heading to the blank line after
-# it, enters the placement stamp only when LANE_PORT_REGIONS=1, so that the default
-# flow's stamps stay as they were before the block was added.
-stage_settings = awk -v regions=$(if $(filter 1,$(LANE_PORT_REGIONS)),on,off) \
-  '/^\# (synthesis|floorplan|placement|clock tree|routing|final)$$/ { section = substr($$0, 3) } \
-  /^\# lane port regions/ { skip = regions == "off" } skip && /^$$/ { skip = 0; next } \
-  !skip && (section == "" || section == "$(1)")' flow/config.mk
+stage_settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|final)$$/ { section = substr($$0, 3) } \
+  section == "" || section == "$(1)"' flow/config.mk
 
 define newline
 
@@ -107,8 +102,15 @@ $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,placement,$(STAMPS)/floorplan.sha flow/global_place_post.tcl flow/clock_roots.tcl flow/scan_stitch.tcl flow/place_report.tcl \
 	  $(if $(filter 1,$(LANE_PORT_REGIONS)),flow/lane_port_stitch.tcl flow/lane_port_regions.tcl))
 
+# Lane port regions, a trial for DR-22 (run x01), are off unless LANE_PORT_REGIONS=1 is
+# given to every make call from placement on. The hooks then go to the flow on its
+# command line, and their scripts into the placement stamp, which holds no other trace
+# of the switch, so that the default flow's stamps stay as they are.
+LANE_PORT_HOOKS = $(if $(filter 1,$(LANE_PORT_REGIONS)), \
+  POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/lane_port_stitch.tcl POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/lane_port_regions.tcl)
+
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
-	$(ORFS) do-place
+	$(ORFS) $(LANE_PORT_HOOKS) do-place
 
 # clock tree
 $(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE

@@ -73,17 +73,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
-# lane port regions
-# Off by default. With LANE_PORT_REGIONS=1 on make's command line, every lane port
-# register and its input buffer go into a placement region below its pin after global
-# placement, and the registers stand there already when the scan chains are stitched
-# (run x01, DR-22). The setting must then be given to every later make call as well,
-# or placement reruns without it.
-ifeq ($(LANE_PORT_REGIONS),1)
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/lane_port_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lane_port_regions.tcl
-endif
-
 # clock tree
 # The SRAM clock pins come off the clock nets for the tree and go onto their
 # bank's leaves after it. Timing repair then runs in our own hook, after the

@@ -62,13 +62,14 @@ controller beside fe_clk stay inside, as obstacles. The regions are kept in the
 database, so the detailed placement of the later stages should keep the registers in
 place.
 
-The switch is off by default and leaves the default flow's stamps as they were. The
-Makefile drops the config.mk block from the placement stamp while it is off and
-keeps LANE_PORT_REGIONS out of the command-line settings that every stamp holds.
-After the change, the placement stamp written for the default flow was byte-equal
-(cmp) to the one written before it, so ``make place`` found nothing to do. With the
-switch on, only the placement stamp changed, and synthesis and floorplan were not
-run again.
+The switch is off by default and leaves the default flow's stamps as they were.
+flow/config.mk is not changed. With ``LANE_PORT_REGIONS=1`` the Makefile gives the
+two hooks to the flow on its command line and adds their scripts to the placement
+stamp, and it keeps LANE_PORT_REGIONS out of the command-line settings that every
+stamp holds, so synthesis and floorplan are not run again. The results in the table
+were made with an earlier form of the switch, a block in config.mk that set the same
+two hooks. The placement with the switch in its committed form was run again and
+gave a 3_place.odb byte-equal to the third column's.
 
 Results
 -------
