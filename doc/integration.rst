@@ -17,8 +17,9 @@ The flow places 69 groups of spare cells (621 cells) in the clock tree stage, so
 are routed with the rest of the block, and none of them is used (see Spare cells).
 Sign-off with ``signoff/kluang_xce.toml`` gave SIGNOFF PASS with 29 checks passed
 and five not applicable. [frozen] is one of those five, because every cell and mask
-of 2.0 is new. Sign-off ran in the working checkout, and no release run from a clean
-clone has been made for 2.0. Releases 1.1 to 1.3 were ECOs that started from the
+of 2.0 is new. A release run from a clean clone on a machine with an empty build
+cache (r18) rebuilt the same GDS, netlist and SPEF and gave SIGNOFF PASS with
+``--release``, 30 checks passed (the lock check ran there). Releases 1.1 to 1.3 were ECOs that started from the
 routed 1.0.1 layout and added DR-21, the spare cells and DR-24 in turn.
 
 Figures here come from r17 unless a sentence names another run. The points still open

@@ -33,8 +33,10 @@ first synthesis (flow/outline.mk): die 183.24 x 122.16 um, die_area_um2 22,384.6
 Figures are from run r17, release 2.0: a new layout of rtl/ at commit 9db484a with
 the flow of cf680dd, built from an empty build folder in the working checkout at
 NUM_CORES 12 (`make final`, the views, then `make signoff RECORD=1`), and signed off
-with signoff/kluang_xce.toml ([record](runs/r17-release-2.0.rst)). The release run from
-a clean checkout with `--release` has not been made. Proc figures that include SRAM
+with signoff/kluang_xce.toml ([record](runs/r17-release-2.0.rst)). Run r18 made the
+release again from a clean clone on a machine with an empty build cache, `make signoff`
+and `--release` side by side, and gave the same GDS, netlist, SPEF and figures
+([record](runs/r18-release-2.0.rst)). Proc figures that include SRAM
 pins or the power of the SRAMs rest on the typical-only SRAM model and are estimates.
 
 | Target | Required | Measured | Run |
@@ -75,7 +77,7 @@ The repository holds branch main only, so the releases are listed here.
 | 1.1 | 95fdc78 (run r12, the DR-21 ECO on 1.0.1's layout) | 95fdc78 | [r12](runs/r12-eco-dr21-closed.rst), [r13](runs/r13-release-1.1.rst) | SIGNOFF PASS from a clean checkout of 95fdc78 with an empty build folder (run r13): `make signoff` (31 checks, every own check passing) and `signoff run signoff/kluang_xce_eco.toml --release` (31 checks); GDS, netlist and SPEF equal to r12's | DR-22, DR-25, DR-26 |
 | 1.2 | the commit that adds the r14 record (run r14, spare cells on 1.1's layout) | 2589324 (nine timing models added to the views) | [r14](runs/r14-spares.rst), [r15](runs/r15-release-1.2.rst) | SIGNOFF PASS from a clean clone with an empty build folder (run r15: layout stages from e90b6cb, then at 2589324, which changes no stage input, `make signoff` (30 checks, every own check passing) and `signoff run signoff/kluang_xce_spare.toml --release` (30 checks)); GDS, netlist and SPEF equal to r14's; the lock check was not applicable there (the clone stood away from the lock) and passed in the working checkout | DR-22, DR-25, DR-26 |
 | 1.3 | the commit that adds the r16 record (run r16, DR-24 in metal on 1.2's spares; masks M1, V1, M2, V2 and M3 new, every base layer and V0, V3 to M9 held); the ECO stages build it at 1178622 | same commit | [r16](runs/r16-metal-eco-dr24.rst) | SIGNOFF PASS of signoff/kluang_xce_metal.toml in the working checkout (run r16; every own check passing); no release run from a clean checkout was made | DR-22, DR-25, DR-26 |
-| 2.0 | cf680dd (run r17, a new layout of rtl/ at 9db484a with the spare cells) | the commit that adds the r17 record | [r17](runs/r17-release-2.0.rst) | SIGNOFF PASS of signoff/kluang_xce.toml (29 checks, every own check passing), in the working checkout from an empty build folder; no release run from a clean checkout yet | DR-22, the items below |
+| 2.0 | cf680dd (run r17, a new layout of rtl/ at 9db484a with the spare cells) | the commit that adds the r17 record | [r17](runs/r17-release-2.0.rst), [r18](runs/r18-release-2.0.rst) | SIGNOFF PASS of signoff/kluang_xce.toml (29 checks, every own check passing), in the working checkout from an empty build folder (r17); SIGNOFF PASS from a clean clone on a machine with an empty build cache (run r18: flow at ba41d78, views and sign-off at ee300dc, which changes no stage input), `make signoff` (30 checks, every own check passing) and `signoff run signoff/kluang_xce.toml --release` (30 checks), GDS, netlist and SPEF equal to r17's | DR-22, the items below |
 
 ## What is closed and what is open
 
@@ -98,8 +100,6 @@ of earlier releases and their records).
 
 Open or not done:
 
-* Release 2.0's release run from a clean checkout with `--release` has not been made.
-  r17 started from an empty build folder, but in the working checkout.
 * Setup at SS is +6.8 ps on lane_data[213], whose register stands 3.0 um from its pin:
   hold repair at FF put two HB4xp67 delay cells on the input, about 209 ps at SS
   (r17 record).
@@ -119,11 +119,16 @@ Open or not done:
   so at most 150 windows were checked.
 * 36 of the 480 lane input registers stand more than 20 um from their pins (up to
   87.5 um, lane_edge[0]), against the plan's placement rule; every lane input meets
-  setup (design review DR-22).
+  setup (design review DR-22). A trial at placement (run x01, `LANE_PORT_REGIONS=1`)
+  holds every one within 9.75 um; it is not in a layout yet.
 * The spare bound of 30 um holds with any one group used up (24.76 um worst on 2.0),
-  but on 1.2 it did not hold when several groups along the south edge were used
-  (33.6 um with three TIEHIs of the south row taken); not measured on 2.0.
-* The DR-25 fault was reported at AGGRESSORS 4 too; the bench is built at 7 only.
+  but not when several groups along the south edge are used: with three TIEHIs of the
+  south row taken and one more group used up, 33.53 to 42.07 um on 2.0 (r18 record),
+  33.6 um on 1.2.
+* The bench runs at AGGRESSORS 7 in sign-off and at 4 in `tests/cases/bench_aggressors4/run.sh`
+  (every run passes; 1.3's arm gate fails `stopped_fe` with 15 errors and `config_arm`
+  with 38 there). Sizes 5 and 6 are not run, and coverage, mutants and the gate-level
+  runs are made at 7 only.
 * The bench's config_arm run sweeps acq_arm across a configuration write. It reads the
   register map's bound for CONFIG_READY (3 host_clk and 2 proc_clk cycles after
   ``host_req``) generously, counting the proc_clk cycles from the synchronizer's first
@@ -185,7 +190,10 @@ Python 3.
 | `make picture` | layout picture of the final database |
 | `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants of rtl/ through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the revision check, the scan shift on the placed netlist, outline and cell mix and the random-start reset check, each also on its bad inputs; the steps run in lanes side by side within 15 threads (ci.mk), each step's log is printed whole when it ends, and the log closes on `N passed, M failed`; 25 minutes (1,521 s) from a clean clone of 096defa with an empty HOME and an empty build folder, 21 steps, all passing, on this machine with nothing else running (the place step is the longest lane) |
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
-| `tests/cases/config_arm/run.sh` | the bench's config_arm run on rtl/, which must pass, and on its bad RTL, which must fail (by hand, not in `make ci`; about 4 minutes) |
+| `tests/cases/config_arm/run.sh` | the bench's config_arm run on rtl/, which must pass, and on its bad RTL, which must fail (in `make ci`) |
+| `tests/cases/bench_aggressors4/run.sh` | every bench run at AGGRESSORS 4 on rtl/, which must pass, and on 1.3's arm gate, which must fail (in `make ci`) |
+| `make lane-distance [DATABASE=...]`, `make test-lane-distance` | lane port register to pin distance, at most 20 um (DR-22), on the placed or a given database; the second on its bad inputs (not in `make ci`) |
+| `make place LANE_PORT_REGIONS=1` | the placement trial of run x01; the switch must be given to every later make call too |
 
 The project's own checks, for what `signoff` does not measure:
 
@@ -203,6 +211,7 @@ The project's own checks, for what `signoff` does not measure:
 | scripts/revision_check.sh | PARAMS.LAYOUT_REVISION on an RTL folder or a final netlist (2 on release 2.0) | tests/cases/revision |
 | scripts/eco/spare_map.py (release 1.3, at 1178622) | the metal-only ECO's changed register inputs, by proof, and their patch on existing nets and spares | tests/cases/metal_eco |
 | flow/metal_eco.tcl, its write session (release 1.3, at 1178622) | every net of the written database with exactly the pins of the edited one | the broken DEF of r16's second try (r16 record) |
+| scripts/lane_register_distance.tcl | every lane port register within 20 um of its pin (the plan's placement rule, DR-22); run by `make lane-distance`, like the view checks outside `make signoff`; a miss on 2.0 (36 of 480 beyond, worst 87.48 um, on r18's final database), listed under open items | tests/cases/lane_register_distance |
 | scripts/views/check_no_paths.py, scripts/views/fixed_dates.py | no view names the checkout or build folder; GDS and SPEF dates fixed | tests/cases/release |
 
 build/ is a link to a folder outside the checkout, made by hand, so a clean checkout
