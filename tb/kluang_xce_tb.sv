@@ -2089,9 +2089,10 @@ module kluang_xce_tb;
     return value > -1.0e8 && value < 1.0e8 ? $sformatf("%0.2f ns", value) : "none";
   endfunction
 
-  // Offsets are in ns from host_req rising. The bound counts its two proc_clk cycles from
-  // the first proc_clk edge after the third host_clk cycle, where the synchronizer into
-  // proc first samples the write, so an arm sampled after that must be ignored.
+  // Offsets are in ns from host_req rising. The bound is the second proc_clk rising edge
+  // after the third host_clk rising edge that follows host_req, and an arm sampled on it
+  // or later, up to host_ack, must be ignored. A proc_clk edge at the same instant as that
+  // host_clk edge is not counted.
   task automatic config_arm_sweep(input string part, input int trials);
     logic [15:0] address;
     logic [31:0] current;
@@ -2107,12 +2108,16 @@ module kluang_xce_tb;
     realtime sampled;
     realtime acknowledged;
     realtime ready;
+    realtime third_edge;
     realtime bound;
+    realtime clear_seen;
     realtime started;
     int before_request;
     int ignored;
     int after_ready;
     int either;
+    int at_bound;
+    int held_after_ack;
     realtime latest_accepted;
     realtime earliest_ignored;
     realtime latest_ignored_after_ack;
@@ -2127,6 +2132,8 @@ module kluang_xce_tb;
     ignored = 0;
     after_ready = 0;
     either = 0;
+    at_bound = 0;
+    held_after_ack = 0;
     latest_accepted = -1.0e9;
     earliest_ignored = 1.0e9;
     latest_ignored_after_ack = -1.0e9;
@@ -2139,11 +2146,13 @@ module kluang_xce_tb;
     reads_latest = 0;
 
     for (int trial = 0; trial < trials; trial++) begin
+      // every other arm of the last group lands near the bound
       case (trial % 4)
         0: offset = random_ns(-4.0, 4.0, trial / 4, trials / 4);
         1: offset = random_ns(4.0, 40.0, trial / 4, trials / 4);
         2: offset = random_ns(40.0, 140.0, trial / 4, trials / 4);
-        default: offset = random_ns(-4.0, 400.0, trial / 4, trials / 4);
+        default: offset = trial % 8 == 3 ? random_ns(-4.0, 400.0, trial / 8, trials / 8) :
+                                           random_ns(19.0, 24.0, trial / 8, trials / 8);
       endcase
       case ($urandom_range(0, 2))
         0: address = VICTIM;
@@ -2159,6 +2168,7 @@ module kluang_xce_tb;
       @(negedge host_clk);
       request = $realtime + 2.0 * host_period_ps / 1000.0;
       ready = -1.0;
+      clear_seen = -1.0e9;
       done_early = 1'b0;
       fork
         begin
@@ -2173,16 +2183,24 @@ module kluang_xce_tb;
             if (status & CONFIG_READY) begin
               ready = ack_rise;
               reads_latest = reads + 1 > reads_latest ? reads + 1 : reads_latest;
-            end else if (started - acknowledged >= 24.0 * host_period_ps / 1000.0) begin
-              fail($sformatf("%s: STATUS %03h read from %0.1f ns after host_ack, CONFIG_READY still clear", what,
-                             status, started - acknowledged));
-              break;
+            end else begin
+              clear_seen = request_rise;
+              if (started - acknowledged >= 24.0 * host_period_ps / 1000.0) begin
+                fail($sformatf("%s: STATUS %03h read from %0.1f ns after host_ack, CONFIG_READY still clear", what,
+                               status, started - acknowledged));
+                break;
+              end
             end
           end
         end
         begin
-          #(request + 3.0 * host_period_ps / 1000.0 - $realtime);
-          repeat (3) @(posedge proc_clk);
+          @(posedge host_req);
+          repeat (3) @(posedge host_clk);
+          third_edge = $realtime;
+          @(posedge proc_clk);
+          if ($realtime == third_edge)
+            @(posedge proc_clk);
+          @(posedge proc_clk);
           bound = $realtime;
         end
         begin
@@ -2215,10 +2233,17 @@ module kluang_xce_tb;
         before_request++;
         if (!accepted)
           fail($sformatf("%s: arm sampled %0.2f ns before host_req rose was ignored", what, request - sampled));
-      end else if (sampled > bound && sampled < acknowledged) begin
+      end else if (sampled >= bound && sampled < acknowledged) begin
+        if (sampled == bound)
+          at_bound++;
         if (accepted)
           fail($sformatf("%s: arm sampled %0.2f ns after host_req rose was accepted, the bound is %0.2f ns and host_ack came at %0.2f ns",
                          what, sampled - request, bound - request, acknowledged - request));
+      end else if (sampled >= acknowledged && sampled < clear_seen) begin
+        held_after_ack++;
+        if (accepted)
+          fail($sformatf("%s: arm sampled %0.2f ns after host_ack was accepted, the bound is a STATUS read from %0.2f ns that still showed CONFIG_READY clear",
+                         what, sampled - acknowledged, clear_seen - acknowledged));
       end else if (ready >= 0.0 && sampled > ready) begin
         after_ready++;
         if (!accepted)
@@ -2255,15 +2280,17 @@ module kluang_xce_tb;
 
     $display("%s: %0d arms, %0d sampled before host_req, %0d after CONFIG_READY was read back, %0d ignored, %0d free",
              part, trials, before_request, after_ready, ignored, either);
+    $display("%s: %0d arms on the bound edge, %0d after host_ack and before a STATUS read that showed CONFIG_READY clear",
+             part, at_bound, held_after_ack);
     $display("%s: latest accepted arm %s and earliest ignored %s after host_req rose, bound %0.2f to %0.2f ns", part,
              ns_text(latest_accepted), ns_text(earliest_ignored), bound_low, bound_high);
     $display("%s: host_ack %0.1f to %0.1f ns after host_req, latest ignored arm %s and earliest accepted %s after host_ack",
              part, ack_low, ack_high, ns_text(latest_ignored_after_ack), ns_text(earliest_accepted_after_ack));
     $display("%s: CONFIG_READY read back within %0.1f ns of host_ack, by the STATUS read %0d after it", part,
              ready_latest, reads_latest);
-    if (!before_request || !ignored || !after_ready)
-      fail($sformatf("%s: the sweep missed a region (%0d before host_req, %0d ignored, %0d after CONFIG_READY)", part,
-                     before_request, ignored, after_ready));
+    if (!before_request || !ignored || !after_ready || !at_bound)
+      fail($sformatf("%s: the sweep missed a region (%0d before host_req, %0d ignored, %0d after CONFIG_READY, %0d on the bound edge)",
+                     part, before_request, ignored, after_ready, at_bound));
   endtask
 
   task automatic test_config_arm();
