@@ -1,5 +1,6 @@
 #!/bin/sh
-# The config_arm run of the top bench on rtl/, which must pass, and on each patch here, which must fail.
+# The config_arm run of the top bench on rtl/ and on each patch in within_bound/, which must
+# pass, and on each patch here, which must fail.
 # Usage: tests/cases/config_arm/run.sh
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -53,6 +54,16 @@ run_bench() {
   return 2
 }
 
+# a copy of rtl/ with one patch, built; 1 when the patch does not apply
+build_patched() {
+  mutant=$1
+  name=$2
+  mkdir -p "$scratch/$name"
+  cp -r "$root/rtl" "$scratch/$name/rtl"
+  patch -s -p1 -d "$scratch/$name" < "$mutant" || return 1
+  build_bench "$scratch/$name/rtl" "$build/$name"
+}
+
 build_bench "$root/rtl" "$build/rtl"
 run_bench "$build/rtl"
 result=$?
@@ -67,14 +78,11 @@ fi
 
 for mutant in "$here"/*.patch; do
   name=$(basename "$mutant" .patch)
-  mkdir -p "$scratch/$name"
-  cp -r "$root/rtl" "$scratch/$name/rtl"
-  if ! patch -s -p1 -d "$scratch/$name" < "$mutant"; then
+  if ! build_patched "$mutant" "$name"; then
     echo "$name: FAIL, the patch does not apply"
     status=1
     continue
   fi
-  build_bench "$scratch/$name/rtl" "$build/$name"
   run_bench "$build/$name"
   result=$?
   accepted='^ERROR .* was accepted, the bound is'
@@ -85,6 +93,25 @@ for mutant in "$here"/*.patch; do
     status=1
   elif [ $result -eq 0 ]; then
     echo "$name: FAIL, the run passes on the patched RTL"
+    status=1
+  else
+    cannot_run "no verdict on $name, log in $build/$name/run.log"
+  fi
+done
+
+for boundary in "$here"/within_bound/*.patch; do
+  name=within_bound_$(basename "$boundary" .patch)
+  if ! build_patched "$boundary" "$name"; then
+    echo "$name: FAIL, the patch does not apply"
+    status=1
+    continue
+  fi
+  run_bench "$build/$name"
+  result=$?
+  if [ $result -eq 0 ]; then
+    echo "$name: passes, as it should"
+  elif [ $result -eq 1 ]; then
+    echo "$name: FAIL, the run rejects RTL that meets the bound"
     status=1
   else
     cannot_run "no verdict on $name, log in $build/$name/run.log"
