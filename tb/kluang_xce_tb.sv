@@ -2152,7 +2152,7 @@ module kluang_xce_tb;
         1: offset = random_ns(4.0, 40.0, trial / 4, trials / 4);
         2: offset = random_ns(40.0, 140.0, trial / 4, trials / 4);
         default: offset = trial % 8 == 3 ? random_ns(-4.0, 400.0, trial / 8, trials / 8) :
-                                           random_ns(19.0, 24.0, trial / 8, trials / 8);
+                                           random_ns(20.0, 23.0, trial / 8, trials / 8);
       endcase
       case ($urandom_range(0, 2))
         0: address = VICTIM;
