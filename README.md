@@ -126,16 +126,17 @@ Open or not done:
   south row taken and one more group used up, 33.53 to 42.07 um on 2.0 (r18 record),
   33.6 um on 1.2.
 * The bench runs at AGGRESSORS 7 in sign-off and at 4 in `tests/cases/bench_aggressors4/run.sh`
-  (every run passes; 1.3's arm gate fails `stopped_fe` with 15 errors and `config_arm`
-  with 38 there). Sizes 5 and 6 are not run, and coverage, mutants and the gate-level
-  runs are made at 7 only.
-* The bench's config_arm run sweeps acq_arm across a configuration write. It reads the
+  (every run passes; 1.3's arm gate fails `stopped_fe` with 15 errors there, and
+  `config_arm` stops at its limit of 40 errors). Sizes 5 and 6 are not run, and
+  coverage, mutants and the gate-level runs are made at 7 only.
+* The bench's config_arm run sweeps acq_arm across a configuration write. It takes the
   register map's bound for CONFIG_READY (3 host_clk and 2 proc_clk cycles after
-  ``host_req``) generously, counting the proc_clk cycles from the synchronizer's first
-  sample, so an RTL whose level fell one host_clk cycle late would still pass. STATUS
-  can't be read while the write holds the port, so CONFIG_READY low is seen only
-  through the ignored arms, and an arm between ``host_ack`` and the STATUS read that
-  shows CONFIG_READY again is not judged.
+  ``host_req``) as the second proc_clk edge after the third host_clk edge, an arm on that
+  edge included, and judges arms after ``host_ack`` against STATUS reads that still show
+  CONFIG_READY clear. It fails on RTL whose arm gate closes one host_clk and one
+  proc_clk cycle late, and passes on RTL whose gate closes exactly on the bound edge
+  (tests/cases/config_arm/README.rst). STATUS can't be read while the write holds the
+  port, so CONFIG_READY low before ``host_ack`` is seen only through the ignored arms.
 * Mutant 104 (func_closed's reset taken out) survives; it gates the scan clock only
   together with scan_mode, where the gate reset is held off, so it can't reach a port
   (r11 record).
@@ -190,7 +191,7 @@ Python 3.
 | `make picture` | layout picture of the final database |
 | `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants of rtl/ through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the revision check, the scan shift on the placed netlist, outline and cell mix and the random-start reset check, each also on its bad inputs; the steps run in lanes side by side within 15 threads (ci.mk), each step's log is printed whole when it ends, and the log closes on `N passed, M failed`; 25 minutes (1,521 s) from a clean clone of 096defa with an empty HOME and an empty build folder, 21 steps, all passing, on this machine with nothing else running (the place step is the longest lane) |
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
-| `tests/cases/config_arm/run.sh` | the bench's config_arm run on rtl/, which must pass, and on its bad RTL, which must fail (in `make ci`) |
+| `tests/cases/config_arm/run.sh` | the bench's config_arm run on rtl/ and on RTL that meets the bound exactly, which must pass, and on three bad RTL patches, which must fail (in `make ci`) |
 | `tests/cases/bench_aggressors4/run.sh` | every bench run at AGGRESSORS 4 on rtl/, which must pass, and on 1.3's arm gate, which must fail (in `make ci`) |
 | `make lane-distance [DATABASE=...]`, `make test-lane-distance` | lane port register to pin distance, at most 20 um (DR-22), on the placed or a given database; the second on its bad inputs (not in `make ci`) |
 | `make place LANE_PORT_REGIONS=1` | the placement trial of run x01; the switch must be given to every later make call too |
