@@ -102,10 +102,11 @@ $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,placement,$(STAMPS)/floorplan.sha flow/global_place_post.tcl flow/clock_roots.tcl flow/scan_stitch.tcl flow/place_report.tcl \
 	  $(if $(filter 1,$(LANE_PORT_REGIONS)),flow/lane_port_stitch.tcl flow/lane_port_regions.tcl))
 
-# Lane port regions, a trial for DR-22 (run x01), are off unless LANE_PORT_REGIONS=1 is
-# given to every make call from placement on. The hooks then go to the flow on its
-# command line, and their scripts into the placement stamp, which holds no other trace
-# of the switch, so that the default flow's stamps stay as they are.
+# Lane port regions (DR-22, run x01) keep every lane port register and its input
+# buffer below its pin. LANE_PORT_REGIONS=0 turns them off for placement and every
+# stage after it. The hooks go to the flow on its command line, and their scripts into
+# the placement stamp, which holds no other trace of the switch.
+LANE_PORT_REGIONS ?= 1
 LANE_PORT_HOOKS = $(if $(filter 1,$(LANE_PORT_REGIONS)), \
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/lane_port_stitch.tcl POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/lane_port_regions.tcl)
 
