@@ -214,6 +214,7 @@ test-own-checks:
 	DATABASE=$(FINAL_RESULTS)/6_final.odb $(OPENROAD) -exit -no_init scripts/cell_mix.tcl
 	tests/cases/cell_mix/run.sh $(FINAL_RESULTS)/6_final.odb
 	SPARE_BUILD=$(WORK_HOME)/own/spare_cases tests/cases/spares/run.sh $(FINAL_RESULTS)/6_final.odb
+	DATABASE=$(FINAL_RESULTS)/6_final.odb tests/cases/lane_register_distance/run.sh
 
 # floorplan and scan targets on the placed design
 # The check reads what the flow left and fails on anything missing, so it

@@ -51,6 +51,9 @@ run_check outline 10 env DATABASE="$base/2_floorplan.odb" openroad -exit -no_ini
 run_check spare_check 20 env DATABASE="$database" openroad -exit -no_init -threads 2 scripts/spare_check.tcl
 run_check revision 10 env REVISION_BUILD="$out/revision" scripts/revision_check.sh "$netlist" 2
 
+# lane port registers beside their pins
+run_check lane_distance 10 env DATABASE="$database" openroad -exit -no_init -threads 2 scripts/lane_register_distance.tcl
+
 # simulations
 run_check pulse_rtl 30 env PULSE_BUILD="$out/pulse_rtl" scripts/pulse_check.sh --rtl --controller "$rtl/clock_controller.v"
 run_check pulse_netlist 60 env PULSE_BUILD="$out/pulse_netlist" scripts/pulse_check.sh --netlist "$netlist"
