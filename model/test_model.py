@@ -216,7 +216,7 @@ class BusImage(unittest.TestCase):
         self.assertEqual(registers[xce.SLOT_BASE], 0x2000)
         self.assertEqual(registers[xce.SLOT_BASE + 5], 0x2505)
         self.assertEqual(xce.Config().slot_register(2), 3)
-        self.assertEqual(xce.PARAMS_VALUE, 0x207)
+        self.assertEqual(xce.PARAMS_VALUE, 0x307)
 
 
 class FourSlots(unittest.TestCase):
@@ -228,7 +228,7 @@ class FourSlots(unittest.TestCase):
         xce.set_aggressors(7)
 
     def test_size(self):
-        self.assertEqual(xce.PARAMS_VALUE, 0x204)
+        self.assertEqual(xce.PARAMS_VALUE, 0x304)
         self.assertEqual(sorted(xce.Config().registers())[-1], xce.SLOT_BASE + 3)
         with self.assertRaises(AssertionError):
             xce.Config(slots=[(1, 0)] * 7)

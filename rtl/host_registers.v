@@ -56,7 +56,7 @@ module host_registers #(
   localparam [2:0]  PROC_WAIT    = 3'd6;
 
   localparam [31:0] ID_VALUE     = 32'h4B584345;
-  localparam [3:0]  LAYOUT_REVISION = 4'd2;
+  localparam [3:0]  LAYOUT_REVISION = 4'd3;
   localparam [15:0] STATUS       = 16'h0003;
   localparam [15:0] EDGE_LIMIT   = 16'h0004;
   localparam [15:0] VICTIM       = 16'h0008;

@@ -49,7 +49,7 @@ run_check outline 10 env DATABASE="$base/2_floorplan.odb" openroad -exit -no_ini
 
 # spare cells and layout revision
 run_check spare_check 20 env DATABASE="$database" openroad -exit -no_init -threads 2 scripts/spare_check.tcl
-run_check revision 10 env REVISION_BUILD="$out/revision" scripts/revision_check.sh "$netlist" 2
+run_check revision 10 env REVISION_BUILD="$out/revision" scripts/revision_check.sh "$netlist" 3
 
 # lane port registers beside their pins
 run_check lane_distance 10 env DATABASE="$database" openroad -exit -no_init -threads 2 scripts/lane_register_distance.tcl

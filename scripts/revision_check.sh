@@ -1,6 +1,6 @@
 #!/bin/sh
 # Layout revision in PARAMS[11:8]: scripts/revision_check.sh NETLIST_OR_RTL_DIR [EXPECTED]
-# Exit status 0 when the field reads EXPECTED (default 2), 1 when it does not, 2 when the check cannot run.
+# Exit status 0 when the field reads EXPECTED (default 3), 1 when it does not, 2 when the check cannot run.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${REVISION_BUILD:-$root/build/checks/revision}
@@ -13,7 +13,7 @@ cannot_run() {
 
 [ $# -ge 1 ] && [ $# -le 2 ] || cannot_run "$usage"
 target=$1
-expected=${2:-2}
+expected=${2:-3}
 case $expected in
   ''|*[!0-9]*) cannot_run "EXPECTED must be a revision from 0 to 15" ;;
 esac

@@ -56,7 +56,7 @@ module kluang_xce_tb;
   localparam logic [15:0] ERRORS_BASE = 16'h0020;
   localparam logic [15:0] BIN_BASE = 16'h8000;
   localparam logic [31:0] ID_VALUE = 32'h4B584345;
-  localparam logic [31:0] LAYOUT_REVISION = 32'd2;
+  localparam logic [31:0] LAYOUT_REVISION = 32'd3;
   localparam logic [31:0] PARAMS_VALUE = (LAYOUT_REVISION << 8) | AGGRESSORS;
   localparam logic [31:0] EDGE_LIMIT_MAX = 32'h001FFFFF;
 

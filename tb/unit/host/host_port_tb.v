@@ -3,7 +3,7 @@
 module host_port_tb;
 
   localparam AGGRESSORS = 6;
-  localparam LAYOUT_REVISION = 2;
+  localparam LAYOUT_REVISION = 3;
   localparam PARAMS_VALUE = LAYOUT_REVISION * 256 + AGGRESSORS;
   localparam HOST_HALF_PS = 4000;
   localparam RESET_PS = 32000;
