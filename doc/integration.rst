@@ -9,21 +9,31 @@ read by the host over a 125 MHz register port. It is a hard block of 183.24 x
 122.16 um in ASAP7, signed off flat at 941 ps (SS, 0.63 V, 100 C) in three modes
 (func, shift, capture).
 
-The layout handed over is release 2.0, run r17. It is a new layout of rtl/ at commit
-cf680dd, built by the flow from synthesis to GDS. rtl/ carries design review changes
-DR-21 (a reset for the fe and proc clock controllers) and DR-24 (the layout revision
-in PARAMS), and mends DR-25 and DR-26. PARAMS reads 0x00000207 (see Layout revision).
-The flow places 69 groups of spare cells (621 cells) in the clock tree stage, so they
-are routed with the rest of the block, and none of them is used (see Spare cells).
-Sign-off with ``signoff/kluang_xce.toml`` gave SIGNOFF PASS with 29 checks passed
-and five not applicable. [frozen] is one of those five, because every cell and mask
-of 2.0 is new. A release run from a clean clone on a machine with an empty build
-cache (r18) rebuilt the same GDS, netlist and SPEF and gave SIGNOFF PASS with
-``--release``, 30 checks passed (the lock check ran there). Releases 1.1 to 1.3 were ECOs that started from the
-routed 1.0.1 layout and added DR-21, the spare cells and DR-24 in turn.
+The layout handed over is release 2.1, run r19. It is a new layout of the same rtl/
+as release 2.0, built from synthesis to GDS by the flow of commit 960843d with
+``LANE_PORT_REGIONS=1``, which is now the default, and the synthesized netlist is
+2.0's. rtl/ carries design review changes DR-21 (a reset for the fe and proc clock
+controllers) and DR-24 (the layout revision in PARAMS), and mends DR-25 and DR-26.
+The one change in the flow places every lane port register and its input buffer below
+the register's pin, in one of 32 placement regions, before the scan chains are
+stitched, so every lane port register now stands within 20 um of its pin (DR-22, see
+Port budgets). 2.1 replaced 2.0's placement of the lane port registers, which left 36
+of them farther away. The logic is unchanged, so PARAMS still reads 0x00000207 (see
+Layout revision). The flow places 69 groups of spare cells (621 cells) in the clock
+tree stage, so they are routed with the rest of the block, and none of them is used
+(see Spare cells).
 
-Figures here come from r17 unless a sentence names another run. The points still open
-that concern the top are listed at the end.
+r19 ran from an empty build folder in a clone of the repository. Sign-off with
+``signoff/kluang_xce.toml`` gave SIGNOFF PASS with 29 checks passed and five not
+applicable. [frozen] is one of those five, because every cell and mask of 2.1 is new,
+and [record] only wrote the run's figures. A release sign-off (``--release``) of the
+same build gave SIGNOFF PASS with 30 checks passed, [record] among them. 2.1 has not
+been built again on a machine with an empty build cache. Releases 1.1 to 1.3 were
+ECOs that started from the routed 1.0.1 layout and added DR-21, the spare cells and
+DR-24 in turn.
+
+Figures here come from r19 unless a sentence names another run. The point still open
+that concerns the top is given at the end.
 
 Hand-off views
 --------------
@@ -32,11 +42,11 @@ Hand-off views
 ``build/kluang_xce/views``. It runs no flow stage and stops if the final layout is
 missing. ``make views-update`` runs it and then copies the small views into
 ``views/``, where they are committed. Sign-off's rebuilt check holds every
-committed copy to the build, and on r17 all fourteen matched. views/ holds the views
+committed copy to the build, and on r19 all fourteen matched. views/ holds the views
 of the release handed over. Those of earlier releases stand at their release
 commits.
 
-.. list-table:: Views of r17
+.. list-table:: Views of r19
    :header-rows: 1
 
    * - View
@@ -72,17 +82,17 @@ Files named without ``views/`` are in the build folder only. The GDS view is the
 final GDS with its date records set to zero, so its digest does not depend on when it
 was written. The top can check the copies it receives against these digests.
 
-.. list-table:: SHA-256 of the r17 views
+.. list-table:: SHA-256 of the r19 views
    :header-rows: 1
 
    * - File
      - SHA-256
    * - ``kluang_xce.gds``
-     - ``72aaf791b8e4b4f0d7e14e7ed7391cce802eae8147dbeeddc262e0ae56e4acc4``
+     - ``b29f0bd26251c2f06d632107ca61f17ea611df2b4c87721598b8c2d3d92434fd``
    * - ``kluang_xce.v``
-     - ``7f45105a80f4af88057f21d066662b53b6ceaac538bbcfc4fda113f960dab941``
+     - ``dc471095a5c4592ebda83082869e0059c67a936b7d48f9070a56849a5905571e``
    * - ``kluang_xce_ss.spef``, ``kluang_xce_tt.spef``, ``kluang_xce_ff.spef``
-     - ``feab6b2a34370b52f20fd8c8a6d88b9b2c30e5500064b0085a65f955e182d9e1``
+     - ``a59f7aaeceb50cfad8854e1d37f0f8b3d75d7b4251460c5485bd4b7807498992``
 
 The netlist digest is also written at the head of each SDC view, so a view can be
 matched to the layout it was made for.
@@ -96,7 +106,7 @@ top's timer must therefore accept ``-reference_pin`` on ``set_input_delay`` and
 ``set_output_delay``, as OpenSTA does. Times in the views are in ps and
 capacitances in fF, as in the ASAP7 libraries.
 
-.. list-table:: Reference pins of the SDC views, r17
+.. list-table:: Reference pins of the SDC views, r19
    :header-rows: 1
 
    * - Clock
@@ -105,40 +115,38 @@ capacitances in fF, as in the ASAP7 libraries.
      - Off the mean, at most (ps)
    * - fe_clk
      - func, capture
-     - ``spare_dff_r1_c8/CLK``
-     - 0.13
+     - ``u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK``
+     - 0.08
    * - proc_clk
      - func, capture
-     - ``u_proc_core.g_slot[6].u_bank_b.data_word[57]$_DFF_P_/CLK``
-     - 0.06
+     - ``u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK``
+     - 0.14
    * - host_clk
      - func
-     - ``u_host.fe_holds_config$_SDFF_PN0_/CLK``
-     - 0.24
+     - ``u_proc_request.request$_SDFFE_PN0P_/CLK``
+     - 0.15
    * - scan_clk
      - shift
-     - ``u_proc_core.g_slot[5].u_bank_b.result_word[7]$_DFF_P_/CLK``
-     - 1.01
+     - ``u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK``
+     - 0.82
    * - scan_clk
      - capture
-     - ``u_host.cfg_slot_skew[21]$_SDFFE_PN0P_/CLK``
-     - 0.12
+     - ``u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK``
+     - 0.13
 
 In func mode scan_clk reaches no register, so its budgets count from its edge at
-the port. The fe_clk pin is that of a spare flop, which sits on an fe_clk leaf net
-like any register (see Spare cells). The pins change with every layout, so the views
-must be taken from the same run as the netlist and SPEF they are used with.
+the port. The pins change with every layout, and all five changed from 2.0 to 2.1
+although the logic did not. The views must therefore be taken from the same run as
+the netlist and SPEF they are used with.
 
 ``make check-views-sdc`` times each SDC view on the final layout with sign-off's
 libraries and parasitics and compares the slack with sign-off's, allowing 1 ps. On
-r17 the check failed. The worst setup and hold slack came within 0.54 ps of
-sign-off's in every mode and corner, and every endpoint came within 0.65 ps except in
-shift mode at SS. There 614 setup checks on port paths differ from sign-off by up to
-1.19 ps. The view's slack is lower than sign-off's on the 564 paths from input ports
-and higher on the 50 paths to output ports. The shift view counts these budgets from
-a reference pin 1.01 ps off the mean scan_clk arrival, the largest offset in the
-table above. Each of the 614 paths has at least 4.86 ns of slack, so none comes near
-failing, but the views of r17 do not pass this check.
+r19 the check passed. Every sign-off endpoint (34,138 to 34,210 in each mode and
+corner) came within 1 ps, and the worst setup and hold slack within 0.82 ps. The
+widest difference is 0.922 ps, in shift mode at SS, where the view counts the budgets
+from a reference pin up to 0.82 ps off the mean scan_clk arrival, the largest offset
+in the table above. The margin to the tolerance is therefore small in shift mode, and
+it depends on how close a register happens to sit to the mean on each layout.
 
 Clocks
 ------
@@ -191,7 +199,7 @@ register and SRAM clock pin behind it. It is the latest arrival with the 5% late
 derate, in func mode, on the flow's extracted parasitics. The specification allows
 350 ps of insertion delay and 80 ps of skew in each domain.
 
-.. list-table:: Insertion delay and skew, r17 own clock tree check
+.. list-table:: Insertion delay and skew, r19 own clock tree check
    :header-rows: 1
 
    * - Clock
@@ -202,45 +210,45 @@ derate, in func mode, on the flow's extracted parasitics. The specification allo
      - Skew (ps)
    * - fe_clk
      - SS
-     - 3,671
-     - 258.8
-     - 239.2
-     - 19.6
+     - 3,670
+     - 260.4
+     - 238.4
+     - 22.0
    * - fe_clk
      - FF
-     - 3,671
-     - 161.1
-     - 144.8
-     - 16.3
+     - 3,670
+     - 162.0
+     - 143.6
+     - 18.4
    * - proc_clk
      - SS
      - 4,232
-     - 301.3
-     - 251.3
-     - 49.9
+     - 302.5
+     - 251.4
+     - 51.2
    * - proc_clk
      - FF
      - 4,232
-     - 194.1
-     - 149.6
-     - 44.6
+     - 193.1
+     - 150.4
+     - 42.8
 
 The sinks include the spare flops, each on the clock of its nearest scan flop. The
-latest proc_clk sink at both corners is one of them (``spare_dff_r7_c0/CLK``). The
-SRAM clock pins are nearly as late. Timed on sign-off's parasitics, the latest of
-them (``u_proc_core.g_slot[0].u_bank_a.u_sram.u_macro/wclk``) sees proc_clk at
-301.1 ps at SS. Their load comes from the typical-only SRAM view, so the proc_clk
+latest proc_clk sink at both corners is an SRAM clock pin
+(``u_proc_core.g_slot[0].u_bank_a.u_sram.u_macro/wclk``), which sees proc_clk at
+302.5 ps at SS on sign-off's parasitics as well (OpenSTA in sign-off's func session
+at SS on r19). Its load comes from the typical-only SRAM view, so the proc_clk
 figures are estimates. Each controller's own twelve registers (pulse counter and
 synchronizers), which the clock reaches ahead of the gates, are not counted. They are
-placed beside their clock buffer, and the latest of them sees fe_clk at 47.9 ps (SS)
-and 25.5 ps (FF), and proc_clk at 65.4 ps and 34.4 ps.
+placed beside their clock buffer, and the latest of them sees fe_clk at 47.6 ps (SS)
+and 25.3 ps (FF), and proc_clk at 65.5 ps and 34.3 ps.
 
 Every port budget counts from the clock's mean arrival at the block's registers,
 which sign-off computes as the mean, over the clock's registers, of the midpoint
 between early and late arrival (SRAM pins not counted). The port registers lie
 close to that mean.
 
-.. list-table:: Mean register clock arrival, r17 sign-off
+.. list-table:: Mean register clock arrival, r19 sign-off
    :header-rows: 1
 
    * - Clock
@@ -251,34 +259,34 @@ close to that mean.
      - Port registers, farthest from the mean at SS
    * - fe_clk
      - func, capture
-     - 228.1
-     - 171.9
-     - 140.4
+     - 227.9
+     - 172.0
+     - 140.7
      - 488 registers, within 7.2 ps
    * - proc_clk
      - func, capture
-     - 244.8
-     - 183.9
-     - 149.9
-     - 3 registers, within 4.0 ps
+     - 245.9
+     - 184.7
+     - 150.7
+     - 3 registers, within 3.1 ps
    * - host_clk
      - func
-     - 160.5
-     - 119.9
-     - 97.1
-     - 78 registers, within 5.4 ps
+     - 162.5
+     - 121.5
+     - 98.6
+     - 78 registers, within 5.2 ps
    * - scan_clk
      - shift
-     - 335.0
-     - 251.4
-     - 204.4
-     - 582 registers, within 36.8 ps
+     - 333.6
+     - 250.3
+     - 203.5
+     - 583 registers, within 35.6 ps
    * - scan_clk
      - capture
-     - 303.2
-     - 225.1
-     - 180.7
-     - 78 registers, within 5.0 ps
+     - 305.0
+     - 226.6
+     - 182.2
+     - 78 registers, within 5.8 ps
 
 The chip's clock tree should treat each clock pin of the block as a sink that
 already carries this insertion delay. A Liberty view of the block times its arcs
@@ -367,7 +375,7 @@ above, and are the same at SS, TT and FF.
 The input delay of 612 ps on the lane bus is the front end's share of the fe_clk
 cycle at SS. It covers the front end's clock-to-output, logic and wire up to the
 block's pin, and counts from the fe_clk edge as it reaches this block's registers,
-228.1 ps after the edge at the fe_clk pin at SS and 140.4 ps at FF. The 612 ps
+227.9 ps after the edge at the fe_clk pin at SS and 140.7 ps at FF. The 612 ps
 are therefore only the front end's if its launching flops are clocked that late.
 The chip's tree must deliver the front end's clock to its flops as late as fe_clk
 reaches this block's port registers, that is, balanced against the block's
@@ -376,27 +384,31 @@ the difference out of the 612 ps. One that arrives earlier takes it out of the h
 margin, because the minimum input delay is 0 ps. ``lane_lock`` is timed against the
 same reference. Each instance is balanced against its own group's front end.
 
-Inside the block the 612 ps leave about 200 ps at SS from pin to port register,
-after 28 ps of uncertainty, 40 ps of SDFH setup, 15 ps of derate on the capture
-clock and 40 ps for a port register clocked early. r17 met this with 6.8 ps of
-setup slack at SS on ``lane_data[213]``, the block's worst setup path, and with
-110.2 ps on the output ``lane_lock[2]``. The register of ``lane_data[213]`` stands
-3 um from its pin. Most of the path's delay is in two hold buffers (HB4xp67) that
-the flow's hold repair placed on the input, 209 ps of the 241 ps from pin to
-register at SS. Func-mode hold was met at every corner, worst +10.2 ps at FF on the
-scan input of a register inside fe. The worst hold on an SRAM pin is +12.9 ps at FF
-(a read enable), which rests on the typical-only SRAM view and is an estimate.
+Inside the block the 612 ps leave about 200 ps at SS from pin to port register, after
+28 ps of uncertainty, 40 ps of SDFH setup, 15 ps of derate on the capture clock and
+40 ps for a port register clocked early. On r19 the worst lane input at SS is
+``lane_phase[2]`` with 68.4 ps of setup slack, measured with OpenSTA in sign-off's
+own func session at SS, and sign-off gives the output ``lane_lock[2]`` 113.7 ps. The
+register of ``lane_phase[2]`` stands 5.4 um from its pin. Of the 178 ps from pin to
+register at SS, 143 ps are spent in two hold buffers (a BUFx2 and an HB4xp67) that
+the flow's hold repair placed on the input. The block's worst setup path is not a
+lane input but an edge FIFO read path on proc_clk, with 50.9 ps at SS in sign-off.
+Func-mode hold was met at every corner, worst +9.8 ps at FF on the D input of a bank
+address register in proc (``u_proc_core.g_slot[6].u_bank_a.address_bin[2]``). The
+worst hold on an SRAM pin is +11.1 ps at FF (a read address), measured with OpenSTA
+in sign-off's func, shift and capture sessions at FF. It rests on the typical-only
+SRAM view and is an estimate.
 
-The specification places port registers within 20 um of their pins, and the layout
-does not hold to that everywhere (DR-22). Measured on r17's final database along x
-and y from each lane input pin to the centre of its port register, 444 of the 480
-lane inputs are within 20 um (median 5.5 um), and 36 are farther, up to 87.5 um for
-``lane_edge[0]``. Every one of these paths meets setup at every corner, the worst of
-the 36 with 19.2 ps at SS (``lane_edge[38]``, 54.7 um), and the slack above includes
-the longer wire. The front end's share of the cycle is not affected.
+The specification places port registers within 20 um of their pins (DR-22), and 2.1
+meets this. Measured on r19's final database with ``make lane-distance``, from the
+centre of each lane input pin to the centre of its port register along x and y, all
+480 lane inputs are within 20 um, with a median of 4.61 um and the worst at 9.75 um
+(``lane_data[0]``). The flow holds each register and its input buffer in a placement
+region below its pin from global placement on. The front end's share of the cycle
+does not change.
 
 The acquisition pins follow the same rule with 425 ps each way against proc_clk
-(244.8 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
+(245.9 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
 reaches the block's registers. ``acq_arm`` and ``acq_stop`` are sampled in every
 proc_clk cycle, and ``acq_done`` is a level.
 
@@ -476,11 +488,11 @@ The top times a model under these rules.
   driver or load, part of the wire's shielding shows again at the pins with long
   wires. On the release 1.2 layout (r14), before this matching, it put ``acq_done``
   12 ps and ``lane_phase[44]`` 8 ps off the flat timing. This was not measured again
-  on r17.
+  on r19.
 * The arcs carry the constraints' derates (5% on cells and nets, 10% on the SRAM),
   so the instance takes a late derate of 1.0. Each output has a single
   clock-to-output arc, the late one, so the instance takes the early cell delay
-  derate that the model's header gives (0.840 to 0.859 in the r17 models), which
+  derate that the model's header gives (0.841 to 0.863 in the r19 models), which
   makes hold on the outputs pessimistic.
 * The SDC views count each budget from a register clock pin inside the block,
   which the model does not have. The top adds that pin's clock arrival to the budget
@@ -507,16 +519,15 @@ test-views-lib`` runs the check on bad models (an output arc 5 ps late, the capt
 model under the func model's name, another corner's model, a header without the
 early derate, a layout that sign-off did not time), each of which it must reject.
 
-On r17 the check failed, on the flat timing and not on the models. Every port of the
-nine models came within 0.24 ps of the flat timing, and the one-sided checks were
-pessimistic everywhere except two output holds at func SS (``host_rdata[11]`` by
-0.21 ps and ``host_rdata[7]`` by 0.11 ps). The flat timing came within 0.65 ps of
-sign-off's in every mode and corner but shift SS, where 50 output setup checks
-(``host_rdata``, ``host_ack``, ``lane_lock``, ``acq_done`` and ``scan_out``) are up
-to 1.19 ps above sign-off's. These are the outputs among the 614 port paths that
-``make check-views-sdc`` finds off in the same mode and corner (see Hand-off views).
+On r19 the check passed. Every port of the nine models came within 0.24 ps of the
+flat timing. The one-sided checks were pessimistic everywhere except for hold in func
+at SS and in capture at FF, where the model was at most 0.14 ps and 0.07 ps
+optimistic, within the 1 ps allowed. The flat timing came within 0.92 ps of
+sign-off's in every mode and corner. As with ``make check-views-sdc``, the widest
+differences are in shift mode at SS (0.922 ps) and FF (0.823 ps), where the budgets
+count from the reference pin farthest from the mean (see Hand-off views).
 
-.. list-table:: make check-views-lib on r17
+.. list-table:: make check-views-lib on r19
    :header-rows: 1
 
    * - Mode
@@ -529,56 +540,56 @@ to 1.19 ps above sign-off's. These are the outputs among the 614 port paths that
      - SS
      - 1,145
      - 0.24
-     - +0.21
-     - 0.54
+     - +0.14
+     - 0.31
    * - func
      - TT
      - 1,145
      - 0.14
-     - -0.15
-     - 0.24
+     - -0.14
+     - 0.11
    * - func
      - FF
      - 1,145
-     - 0.14
-     - -0.20
-     - 0.15
+     - 0.10
+     - -0.10
+     - 0.17
    * - shift
      - SS
      - 1,169
      - 0.05
-     - -0.51
-     - 1.19
+     - -0.15
+     - 0.92
    * - shift
      - TT
      - 1,169
      - 0.01
-     - -0.42
-     - 0.26
+     - -0.32
+     - 0.22
    * - shift
      - FF
      - 1,169
-     - 0.06
-     - -0.23
-     - 0.65
+     - 0.01
+     - -0.01
+     - 0.82
    * - capture
      - SS
      - 1,146
      - 0.24
-     - -0.95
-     - 0.54
+     - -0.10
+     - 0.31
    * - capture
      - TT
      - 1,146
-     - 0.14
-     - -0.81
-     - 0.24
+     - 0.13
+     - -0.12
+     - 0.09
    * - capture
      - FF
      - 1,146
      - 0.10
-     - -1.11
-     - 0.15
+     - +0.07
+     - 0.17
 
 Figures that rest on the SRAM come from its typical-only view with the 10% derate,
 in every model and at every corner, so they are estimates (see SRAM model).
@@ -623,9 +634,10 @@ Each lane's 61 pins run from west to east as ``lane_data[32i]`` to ``[32i+31]``,
 ``lane_edge[5i]`` to ``[5i+4]``, ``lane_tie[8i]`` to ``[8i+7]``, ``lane_amp[8i]`` to
 ``[8i+7]``, ``lane_phase[6i]`` to ``[6i+5]``, ``lane_valid[i]`` and ``lane_lock[i]``,
 spread evenly over the middle 90% of the lane's eighth, about 0.34 um apart. Lane 0
-starts at x = 1.164 um and lane 7 ends at x = 182.076 um. Every signal pin of r17 is
-where it was in release 1.3, because ``flow/pins.tcl`` has not changed, and the r17
-LEF and lane pin-order table match 1.3's pin for pin. The lane pin-order table
+starts at x = 1.164 um and lane 7 ends at x = 182.076 um. Every signal pin of r19 is
+where it was in releases 2.0 and 1.3, because ``flow/pins.tcl`` has not changed. The
+r19 lane pin-order table is byte-equal to 2.0's, and the pins of the r19 LEF match
+2.0's pin for pin, so only the LEF's obstructions changed. The lane pin-order table
 ``views/kluang_xce_lane_pins.csv``, generated from the final database, is
 authoritative, and the front end's lane outputs should follow it.
 
@@ -682,12 +694,12 @@ M2 to M7 and the block's own mesh uses M8 and M9.
      - 2.0
      - Picks up the SRAM's M4 supply stripes and joins M6
 
-Power on the workload (``test=workload``) is 164.8 mW per instance at TT (0.7 V),
+Power on the workload (``test=workload``) is 164.6 mW per instance at TT (0.7 V),
 about 235 mA, with fe_clk and proc_clk at 941 ps, host_clk at 8 ns and scan_clk
 stopped. Activity was taken from 2,069 to 11,496 ns of the run on the final
 netlist.
 
-.. list-table:: Power on the workload, r17 sign-off
+.. list-table:: Power on the workload, r19 sign-off
    :header-rows: 1
 
    * - Group
@@ -697,11 +709,11 @@ netlist.
    * - Sequential
      - 14.3
    * - Clock network
-     - 10.3
+     - 10.2
    * - Combinational
-     - 9.2
+     - 9.1
    * - Total
-     - 164.8
+     - 164.6
 
 The SRAM figure is 82.1 mW from the typical-only Liberty view plus 49.0 mW that
 the specification charges to the fourteen SRAMs (3.5 mW each), so the total is an
@@ -709,7 +721,7 @@ estimate. Leakage is 1.9 mW of the total.
 
 Static IR drops of the levels add. The specification gives this block 3% of the
 supply per rail, and the chip's budget must leave room for that on top of its own
-drop to the block's M9 pins. r17 sign-off measured 1.64% (11.5 mV) on VDD and
+drop to the block's M9 pins. r19 sign-off measured 1.64% (11.5 mV) on VDD and
 1.53% (10.7 mV) on VSS, both within the 3% and both worst over the SRAM of slot 0,
 bank B (``u_proc_core.g_slot[0].u_bank_b.u_sram.u_macro``, near x = 21.9 um,
 y = 103 um). The drop rests on the 3.5 mW charged to each SRAM and is an estimate.
@@ -765,11 +777,11 @@ one blocks its controller's capture pulses.
 
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 8,009 scan
 flops. Each flop passes its inverted output to the next, so a chain of odd length
-returns its data inverted. The table is from r17's own scan shift check, which
+returns its data inverted. The table is from r19's own scan shift check, which
 shifted through all eight chains on the final netlist, and agrees with the views'
 chain-order report.
 
-.. list-table:: Scan chains, r17
+.. list-table:: Scan chains, r19
    :header-rows: 1
 
    * - Chain
@@ -802,9 +814,12 @@ The lockup latches (DLLx1) stand where a chain passes from one clock tree to the
 next. Each is clocked by the tree that the chain leaves and is open while that clock
 is low, so the first flop of the next tree takes the bit half a scan_clk period
 later. The order of every flop on each chain is in the views' chain-order report
-``kluang_xce_scan_chains.rpt``, written from r17's final database, and belongs to
-the delivered netlist. The controllers' pulse counters and synchronizers and the
-reset synchronizer flops are not on any chain.
+``kluang_xce_scan_chains.rpt``, written from r19's final database, and belongs to the
+delivered netlist. The chain lengths and clock segments are those of 2.0, but the
+order is not, because 2.1 stitches the chains after the lane port registers have been
+moved below their pins. Scan patterns made for 2.0 therefore do not apply to 2.1. The
+controllers' pulse counters and synchronizers and the reset synchronizer flops are
+not on any chain.
 
 Resets
 ------
@@ -850,8 +865,8 @@ Each domain's reset also opens the functional gate of its clock controller or
 switch (see Clocks), so the domain is clocked from the first edge of its clock port
 after power-on and the bound above holds at power-on too. From release 1.1 the fe
 and proc controllers take this reset on the asynchronous set and reset pins of their
-gate registers. Sign-off times recovery and removal there (recovery +784 ps at SS,
-removal +25.6 ps at FF). In 100 random power-on states of the final netlist
+gate registers. Sign-off times recovery and removal there (recovery +766 ps at SS,
+removal +25.8 ps at FF). In 100 random power-on states of the final netlist
 (``scripts/reset_start.sh``), ``lane_lock`` held its reset value from the fifth
 fe_clk edge and ``acq_done`` from the third proc_clk edge.
 
@@ -863,23 +878,27 @@ Requests that meet).
 Layout revision
 ---------------
 
-PARAMS[11:8] holds LAYOUT_REVISION (the register map's section on PARAMS). It reads
-2 from release 2.0, 1 on release 1.3 and 0 on every earlier layout, where the bits
-were reserved, so software can tell 2.0 and 1.3 from their predecessors but not 1.0
-to 1.2 from one another. A later release that changes the layout raises it by one.
-The test program reads ID and PARAMS first, which give 0x4B584345 and 0x00000207 on
-2.0 (0x00000107 on 1.3).
+PARAMS[11:8] holds LAYOUT_REVISION (the register map's section on PARAMS). It reads 2
+on releases 2.0 and 2.1, 1 on release 1.3 and 0 on every earlier layout, where the
+bits were reserved. The register map's section Layout revision raises it for a layout
+that changes the logic or that a host must tell apart. 2.1 is neither, because its
+logic is 2.0's and a host sees no difference at any port, so it keeps 2. Software can
+tell 2.0 and 2.1 from 1.3, and 1.3 from 1.0 to 1.2, but not 2.0 from 2.1, and it has
+no need to. The test program reads ID and PARAMS first, which give 0x4B584345 and
+0x00000207 on 2.0 and 2.1 (0x00000107 on 1.3). Note that the scan chain order differs
+between 2.0 and 2.1 (see Test protocol), so the scan patterns for a part can't be
+chosen from PARAMS.
 
 Spare cells
 -----------
 
 The block carries 69 groups of spare cells for metal-only fixes (the specification's
-section Spare cells), 621 cells in all. In 2.0 the clock tree stage places them at
-their grid points once the tree is built and repaired, with every other cell locked
-(``flow/spare_groups.tcl``), so they are routed with the rest of the block. Each
-group holds one NAND2x1, NOR2x1, INVx2, BUFx6f, AOI21x1, OAI21x1, DFFHQNx1, TIELOx1
-and TIEHIx1, all LVT, named ``spare_<type>_r<row>_c<col>`` after its grid point (for
-example ``spare_nand2_r2_c4``). Every input of a group is on its tie net
+section Spare cells), 621 cells in all. From 2.0 on the clock tree stage places them
+at their grid points once the tree is built and repaired, with every other cell
+locked (``flow/spare_groups.tcl``), so they are routed with the rest of the block.
+Each group holds one NAND2x1, NOR2x1, INVx2, BUFx6f, AOI21x1, OAI21x1, DFFHQNx1,
+TIELOx1 and TIEHIx1, all LVT, named ``spare_<type>_r<row>_c<col>`` after its grid
+point (for example ``spare_nand2_r2_c4``). Every input of a group is on its tie net
 ``spare_tie_r<row>_c<col>``, driven by the group's TIELO, and every output is open.
 The spare flop's CLK is on the leaf net of the nearest scan flop, so it is a clocked
 register with a constant D and not on a scan chain.
@@ -889,10 +908,12 @@ outputs have no load, so the top's flow must keep them: no removal of unloaded c
 and no buffering or sizing inside the block. They carry dont_touch in the block's
 database only, since the netlist carries no such attribute.
 
-No spare is used in 2.0, because DR-24 is now in rtl/. The spare check finds all
-69 groups with their 621 spares unused, and an unused spare of every type within
-30 um of every register with any one group used up. The worst case is 24.76 um, an
-inverter for ``u_fe_core.u_lane_port.port_tie[47]`` on the south edge.
+No spare is used in 2.1, because DR-24 is in rtl/ from 2.0 on. The spare check finds
+all 69 groups with their 621 spares unused, and an unused spare of every type within
+30 um of every register with any one group used up. The worst case is 28.73 um, a
+TIEHI for ``u_fe_core.u_lane_port.port_data[1]`` in the south-west corner. For the
+other types it is 25.25 to 28.24 um, every one of them at a lane port register on the
+south edge.
 
 SRAM model
 ----------
@@ -900,27 +921,22 @@ SRAM model
 The only view of ``fakeregfile_128x64`` is the ASAP7 platform's typical one (0.7 V,
 25 C). It serves SS and FF as well, and the constraints derate its delays and its
 setup and hold checks by 10% at both corners. At SS its clock-to-output is 218 ps in
-the view and 240 ps with the derate. Every figure that rests on the SRAM is
-therefore an estimate. That includes timing of the bank paths (the worst hold on an
-SRAM pin is +12.9 ps at FF, on a read enable), the proc_clk insertion delay and skew
-(the SRAM clock pins are among the latest sinks), the power of the SRAMs and the IR
-drop, which is worst over an SRAM. The block's worst setup and hold paths do not
-touch an SRAM. The kit's behavioural model of the SRAM has other pins and other write
-behaviour, so the top's simulations must compile the project's model
-(``rtl/macros/fakeregfile_128x64.v``) instead.
+the view and 240 ps with the derate. Every figure that rests on the SRAM is therefore
+an estimate. That includes timing of the bank paths (the worst hold on an SRAM pin is
++11.1 ps at FF, on a read address), the proc_clk insertion delay and skew (an SRAM
+clock pin is the latest sink), the power of the SRAMs and the IR drop, which is worst
+over an SRAM. The block's worst setup and hold paths do not touch an SRAM. The kit's
+behavioural model of the SRAM has other pins and other write behaviour, so the top's
+simulations must compile the project's model (``rtl/macros/fakeregfile_128x64.v``)
+instead.
 
 Open points
 -----------
 
-These points remain open at r17 and concern the top.
+One point remains open at r19 that concerns the top. One extraction stands for SS,
+TT and FF because the platform has a single rule set, so only the cell delays differ
+between the corners, in the SPEF views and in the timing models alike.
 
-* One extraction stands for SS, TT and FF because the platform has a single rule
-  set, so only the cell delays differ between the corners, in the SPEF views and in
-  the timing models alike.
-* ``make check-views-sdc`` and ``make check-views-lib`` fail on r17. In shift mode at
-  SS, 614 port paths of the shift SDC view are up to 1.19 ps off sign-off, with at
-  least 4.86 ns of slack on each (see Hand-off views and Timing models). The timing
-  models themselves match the flat timing within 0.24 ps.
-* Port registers are not all within 20 um of their pins (DR-22). On r17, 36 of the
-  480 lane input registers stand farther, up to 87.5 um. Each of them meets setup
-  at every corner (see Port budgets).
+``make check-views-sdc`` and ``make check-views-lib``, which 2.0 missed in shift mode
+at SS, pass on r19. Every lane port register stands within 20 um of its pin, so
+DR-22 is met.
