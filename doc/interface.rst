@@ -196,7 +196,7 @@ touches neither the half 1 latch nor READ_REFUSED. The reset values are those af
      - R
      - host
      - [3:0] ``AGGRESSORS``, [11:8] LAYOUT_REVISION (layout revision table)
-     - 0x207 from release 2.0, 0x107 on 1.3, 0x007 before
+     - 0x307 from release 2.1, 0x207 on 2.0, 0x107 on 1.3, 0x007 before
    * - 0x0002
      - CTRL
      - W
@@ -272,8 +272,10 @@ Layout revision
 ID reads the same on every layout, so the host tells layouts apart by
 PARAMS.LAYOUT_REVISION. The field is 0 on every layout up to release 1.2, where bits
 [11:8] were reserved, so it does not tell layouts 1.0 to 1.2 apart. It is 1 on
-release 1.3 and 2 from release 2.0 on. Every later release whose layout changes the
-logic, or is otherwise a new layout that a host must tell apart, raises it by one.
+release 1.3, 2 on release 2.0 and 3 from release 2.1 on. Every later release whose
+layout changes the logic, or is otherwise a new layout that a host must tell apart,
+raises it by one. Release 2.1 changes no logic but this field, and its scan chains
+run in another order, so a test program must know which of the two it is testing.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +292,9 @@ logic, or is otherwise a new layout that a host must tell apart, raises it by on
    * - 2.0
      - 2
      - 0x00000207
+   * - 2.1
+     - 3
+     - 0x00000307
 
 Status
 ~~~~~~

@@ -158,3 +158,15 @@ Not run or not checked
 * ``LANE_PORT_REGIONS=1`` must be given to every make call after placement,
   otherwise placement runs again without it. The check and its cases
   (``make test-lane-distance``) are not in make ci.
+
+Afterwards
+----------
+
+Run r19 took the committed setting through the clock tree, routing and sign-off with
+nothing else changed. The regions held: on the final database every register is
+within 9.75 um of its pin (median 4.61 um), as at placement, and the placement was
+byte-equal to the third column's. proc_clk's worst setup at SS came to +50.9 ps with
+sign-off's parasitics, on the same edge FIFO read-data select, and the lane inputs no
+longer hold the block's worst setup path. Sign-off passed. The switch has been on by
+default since 87c83a8 (``LANE_PORT_REGIONS=0`` turns it off), and release 2.1 (run
+r20) is laid out with it.
