@@ -1,5 +1,5 @@
 # kluang_xce capture mode, written by scripts/handoff_sdc/write_views.py from constraints/capture.sdc
-# on the layout whose netlist 6_final.v has sha256 dc471095a5c4592ebda83082869e0059c67a936b7d48f9070a56849a5905571e
+# on the layout whose netlist 6_final.v has sha256 42e534eafe68158691a9da11da81e656e0859a8318a98c0d23c68c73a6c3b2b9
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
@@ -134,33 +134,33 @@ set_case_analysis 0 [get_pins {u_host_clock.u_func_gate.u_icg/ENA}]
 
 # fe_clk: lane bus
 # Budgets on fe_clk count from the register clock pin nearest the mean fe_clk arrival at every
-# corner of this layout (227.9 ps at SS, 172.0 ps at TT and 140.7 ps at FF), within 0.08 ps.
-set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK}] -max 612 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK}] -max 612 [get_ports {lane_lock[*]}]
-set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
+# corner of this layout (227.8 ps at SS, 172.1 ps at TT and 140.8 ps at FF), within 0.27 ps.
+set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[39]$_DFF_P_/CLK}] -max 612 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[39]$_DFF_P_/CLK}] -max 612 [get_ports {lane_lock[*]}]
+set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
 
 # proc_clk: acquisition pins
 # Budgets on proc_clk count from the register clock pin nearest the mean proc_clk arrival at every
-# corner of this layout (245.9 ps at SS, 184.7 ps at TT and 150.7 ps at FF), within 0.14 ps.
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK}] -max 425 [get_ports {acq_arm acq_stop}]
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK}] -max 425 [get_ports acq_done]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
+# corner of this layout (244.3 ps at SS, 183.5 ps at TT and 149.7 ps at FF), within 0.10 ps.
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.data_word[1]$_DFF_P_/CLK}] -max 425 [get_ports {acq_arm acq_stop}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.data_word[1]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.data_word[1]$_DFF_P_/CLK}] -max 425 [get_ports acq_done]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.data_word[1]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
 
 # scan_clk: register port
 # Budgets on scan_clk count from the register clock pin nearest the mean scan_clk arrival at every
-# corner of this layout (305.0 ps at SS, 226.6 ps at TT and 182.2 ps at FF), within 0.13 ps.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
+# corner of this layout (303.8 ps at SS, 225.6 ps at TT and 181.3 ps at FF), within 0.09 ps.
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.host_rdata[28]$_SDFF_PN0_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.host_rdata[28]$_SDFF_PN0_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.host_rdata[28]$_SDFF_PN0_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.host_rdata[28]$_SDFF_PN0_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
 
 # scan_clk: scan ports
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK}] -max 4000 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.host_rdata[28]$_SDFF_PN0_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_host.host_rdata[28]$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.host_rdata[28]$_SDFF_PN0_/CLK}] -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_host.host_rdata[28]$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # analysis
 # Sign-off times the routed clock tree with on-chip variation, so every clock is propagated.

@@ -1,5 +1,5 @@
 # kluang_xce func mode, written by scripts/handoff_sdc/write_views.py from constraints/func.sdc
-# on the layout whose netlist 6_final.v has sha256 dc471095a5c4592ebda83082869e0059c67a936b7d48f9070a56849a5905571e
+# on the layout whose netlist 6_final.v has sha256 42e534eafe68158691a9da11da81e656e0859a8318a98c0d23c68c73a6c3b2b9
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
@@ -121,27 +121,27 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # fe_clk: lane bus
 # Budgets on fe_clk count from the register clock pin nearest the mean fe_clk arrival at every
-# corner of this layout (227.9 ps at SS, 172.0 ps at TT and 140.7 ps at FF), within 0.08 ps.
-set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK}] -max 612 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK}] -max 612 [get_ports {lane_lock[*]}]
-set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
+# corner of this layout (227.8 ps at SS, 172.1 ps at TT and 140.8 ps at FF), within 0.27 ps.
+set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[39]$_DFF_P_/CLK}] -max 612 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_input_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[39]$_DFF_P_/CLK}] -max 612 [get_ports {lane_lock[*]}]
+set_output_delay -clock fe_clk -reference_pin [get_pins {u_fe_core.u_lane_port.port_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
 
 # proc_clk: acquisition pins
 # Budgets on proc_clk count from the register clock pin nearest the mean proc_clk arrival at every
-# corner of this layout (245.9 ps at SS, 184.7 ps at TT and 150.7 ps at FF), within 0.14 ps.
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK}] -max 425 [get_ports {acq_arm acq_stop}]
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK}] -max 425 [get_ports acq_done]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
+# corner of this layout (244.3 ps at SS, 183.5 ps at TT and 149.7 ps at FF), within 0.10 ps.
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.data_word[1]$_DFF_P_/CLK}] -max 425 [get_ports {acq_arm acq_stop}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.data_word[1]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.data_word[1]$_DFF_P_/CLK}] -max 425 [get_ports acq_done]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.data_word[1]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
 
 # host_clk: register port
 # Budgets on host_clk count from the register clock pin nearest the mean host_clk arrival at every
-# corner of this layout (162.5 ps at SS, 121.5 ps at TT and 98.6 ps at FF), within 0.15 ps.
-set_input_delay -clock host_clk -reference_pin [get_pins {u_proc_request.request$_SDFFE_PN0P_/CLK}] -max 3600 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_input_delay -clock host_clk -reference_pin [get_pins {u_proc_request.request$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_output_delay -clock host_clk -reference_pin [get_pins {u_proc_request.request$_SDFFE_PN0P_/CLK}] -max 3600 [get_ports {host_rdata[*] host_ack}]
-set_output_delay -clock host_clk -reference_pin [get_pins {u_proc_request.request$_SDFFE_PN0P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
+# corner of this layout (161.3 ps at SS, 120.6 ps at TT and 97.8 ps at FF), within 0.32 ps.
+set_input_delay -clock host_clk -reference_pin [get_pins {u_host.state[4]$_DFF_P_/CLK}] -max 3600 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_input_delay -clock host_clk -reference_pin [get_pins {u_host.state[4]$_DFF_P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_output_delay -clock host_clk -reference_pin [get_pins {u_host.state[4]$_DFF_P_/CLK}] -max 3600 [get_ports {host_rdata[*] host_ack}]
+set_output_delay -clock host_clk -reference_pin [get_pins {u_host.state[4]$_DFF_P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
 
 # scan_clk: scan ports
 # scan_clk reaches no register in func, so its budgets count from its edge at the port.

@@ -1,5 +1,5 @@
 # kluang_xce shift mode, written by scripts/handoff_sdc/write_views.py from constraints/shift.sdc
-# on the layout whose netlist 6_final.v has sha256 dc471095a5c4592ebda83082869e0059c67a936b7d48f9070a56849a5905571e
+# on the layout whose netlist 6_final.v has sha256 42e534eafe68158691a9da11da81e656e0859a8318a98c0d23c68c73a6c3b2b9
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
@@ -131,29 +131,29 @@ set_case_analysis 0 [get_pins {u_fe_clock.u_func_gate.u_icg/ENA u_proc_clock.u_f
 
 # scan_clk: lane bus
 # Budgets on scan_clk count from the register clock pin nearest the mean scan_clk arrival at every
-# corner of this layout (333.6 ps at SS, 250.3 ps at TT and 203.5 ps at FF), within 0.82 ps.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_lock[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
+# corner of this layout (333.4 ps at SS, 250.3 ps at TT and 203.5 ps at FF), within 2.55 ps.
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -min 0 [get_ports {lane_data[*] lane_edge[*] lane_tie[*] lane_amp[*] lane_phase[*] lane_valid[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -max 4000 [get_ports {lane_lock[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -min 0 [get_ports {lane_lock[*]}]
 
 # scan_clk: acquisition pins
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -max 4000 [get_ports {acq_arm acq_stop}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -max 4000 [get_ports acq_done]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -max 4000 [get_ports {acq_arm acq_stop}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -min 0 [get_ports {acq_arm acq_stop}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -max 4000 [get_ports acq_done]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -min 0 [get_ports acq_done]
 
 # scan_clk: register port
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -max 4000 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -min 0 [get_ports {host_addr[*] host_wdata[*] host_write host_req}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -max 4000 [get_ports {host_rdata[*] host_ack}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -min 0 [get_ports {host_rdata[*] host_ack}]
 
 # scan_clk: scan ports
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_in[*] scan_mode scan_en}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[*] scan_mode scan_en}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[*]}]
 
 # analysis
 # Sign-off times the routed clock tree with on-chip variation, so every clock is propagated.
