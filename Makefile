@@ -134,12 +134,14 @@ $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# final: metal fill, reports, netlist, parasitics and GDS
+# final: metal fill, the hold ECO (flow/hold_eco.tcl), reports, netlist, parasitics and GDS
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,final,$(STAMPS)/route.sha)
+	$(call stamp,final,$(STAMPS)/route.sha flow/hold_eco.tcl)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	DATABASE=$(RESULTS)/6_1_fill.odb $(OPENROAD) -exit -no_init flow/hold_eco.tcl 2>&1 | tee $(LOGS)/6_0_hold_eco.log
+	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 # the layout that is handed over, release 2.0: the flow's own layout of rtl/, spare
 # cells included (flow/spare_groups.tcl in the clock tree stage)
