@@ -198,10 +198,15 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
        up to 86 um (lane_amp[4]), among them the worst setup path (lane_tie[61],
        52 um).
      - minor
-     - Not changed in this release: every lane input meets setup at SS, TT and FF
-       with the longer wire (+20.4 ps worst). A placement region for the port
-       registers would restore the rule.
-     - Lane input setup in r09's sign-off (listed weakness)
+     - Closed in release 2.1. The flow moves every port register below its pin
+       before the scan stitch (flow/lane_port_stitch.tcl) and holds it with its input
+       buffer in one of 32 placement regions along the south edge after global
+       placement (flow/lane_port_regions.tcl). Releases 1.0 to 2.0 keep the miss
+       (36 of 480 beyond 20 um on 2.0, up to 87.48 um), with every lane input
+       meeting setup.
+     - scripts/lane_register_distance.tcl (an own check from 2.1): fails on 2.0's
+       final database (run r18), passes on 2.1's (run r20); the cause and the
+       placement trial in run x01
    * - DR-23
      - The plan said a domain's outputs follow its reset within three cycles, but
        ``lane_lock``'s reset passes the two pipeline stages, the lane checker's local
@@ -219,8 +224,8 @@ that covers it. DR-13 to DR-16 came from a second reading of the plan.
      - minor
      - PARAMS[11:8] holds LAYOUT_REVISION: 1 on release 1.3
        (eco/dr24_layout_revision.patch, carried into 1.2's layout as a metal-only ECO
-       on its spare cells), 2 on release 2.0, whose rtl/ holds it. Layouts 1.0 to 1.2
-       read 0 and still can't be told apart by the field.
+       on its spare cells), 2 on release 2.0, whose rtl/ holds it, and 3 on 2.1.
+       Layouts 1.0 to 1.2 read 0 and still can't be told apart by the field.
      - scripts/revision_check.sh through tests/cases/revision: fails on 1.1's final
        netlist and passes on the patched RTL; fails on 1.2's final netlist (run r14)
        and passes on 1.3's (run r16). The bench, gate-level runs and equiv of 1.3's

@@ -5,7 +5,8 @@
 # placement and wires stay as they are and the router has nothing to redo. The list
 # names cells of the flow's own layout of rtl/. If a cell is missing or has another
 # master, the flow has changed under the list, and the stage stops for the list to be
-# made again from that layout's sign-off.
+# made again from that layout's sign-off. Names are as the database holds them, with
+# the brackets of a flattened name escaped.
 
 # SRAM read enable of slot 6, bank B
 # Sign-off of release 2.1's first layout (run r20) had ren_in 1.8 ps short of hold at
@@ -14,7 +15,7 @@
 # the paths through them keep more than 620 ps of setup at SS.
 set swaps {
   _41857_                                                 INVx1_ASAP7_75t_L  INVx1_ASAP7_75t_R
-  {u_proc_core.g_slot[6].u_bank_b.address_read$_SDFF_PN0_} SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R
+  {u_proc_core.g_slot\[6\].u_bank_b.address_read$_SDFF_PN0_} SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R
 }
 
 read_db $::env(DATABASE)

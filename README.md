@@ -8,9 +8,10 @@ squared per bin in fourteen 128x64 two-port SRAMs on a 1.0625 GHz core clock. Th
 host reads the bins over a 125 MHz register port. The block is signed off flat in
 ASAP7 at 941 ps (SS, 0.63 V, 100 C) in three modes (func, shift, capture).
 
-![layout](runs/r17-layout.png)
+![layout](runs/r19-layout.png)
 
-The layout above is release 2.0's (run r17), coloured by unit, with the fourteen SRAMs along the north edge.
+The layout above is release 2.1's (run r19), coloured by unit, with the fourteen SRAMs
+along the north edge and the lane port registers in a band along the south edge.
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the design review in
@@ -24,46 +25,48 @@ host reset opens the host clock switch), which a failing gate-level test called 
 and in commit 9db484a for release 2.0. That commit takes in the two patches that
 releases 1.1 to 1.3 carried as ECOs (DR-21, DR-24), raises LAYOUT_REVISION to 2, and
 mends DR-25 (an arm accepted before fe holds the configuration) and DR-26 (held
-crossing data written again in a destination reset). The outline was fixed from the
-first synthesis (flow/outline.mk): die 183.24 x 122.16 um, die_area_um2 22,384.6, core
-176.76 x 117.84 um, fourteen SRAMs in one row at y = 86.40 um on the 2.16 um grid.
+crossing data written again in a destination reset). Commit 89851e3 raises
+LAYOUT_REVISION to 3 for release 2.1 and changes nothing else. The outline was fixed
+from the first synthesis (flow/outline.mk): die 183.24 x 122.16 um, die_area_um2
+22,384.6, core 176.76 x 117.84 um, fourteen SRAMs in one row at y = 86.40 um on the
+2.16 um grid.
 
 ## Targets and results
 
-Figures are from run r17, release 2.0: a new layout of rtl/ at commit 9db484a with
-the flow of cf680dd, built from an empty build folder in the working checkout at
-NUM_CORES 12 (`make final`, the views, then `make signoff RECORD=1`), and signed off
-with signoff/kluang_xce.toml ([record](runs/r17-release-2.0.rst)). Run r18 made the
-release again from a clean clone on a machine with an empty build cache, `make signoff`
-and `--release` side by side, and gave the same GDS, netlist, SPEF and figures
-([record](runs/r18-release-2.0.rst)). Proc figures that include SRAM
-pins or the power of the SRAMs rest on the typical-only SRAM model and are estimates.
+Figures are from run r19, release 2.1: a new layout of the same rtl/ as 2.0 (commit
+9db484a) with the lane port regions on, built from an empty build folder in a clone of
+main on a machine with an empty build cache at NUM_CORES 12 (`make final`, `make
+views-update`, then `make signoff RECORD=1` and `signoff run --release` side by side),
+and signed off with signoff/kluang_xce.toml ([record](runs/r19-release-2.1.rst)). Proc
+figures that include SRAM pins or the power of the SRAMs rest on the typical-only SRAM
+model and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, func, shift and capture at SS, TT and FF | SIGNOFF PASS, 29 checks, none open (frozen, antenna, levels, faults and record not applicable) | r17 |
-| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 52,944 standard cells at AGGRESSORS = 7, 621 of them spares (46,152 synthesized) | r17 |
-| Setup at SS, func / shift / capture | met | +6.8 / +650.4 / +6.8 ps (a lane input that carries two hold delay cells) | r17 |
-| Hold at SS, TT and FF, every mode | met | +34.8 / +19.9 / +7.5 ps (FF: the host reset notice's synchronizer in shift mode) | r17 |
-| Insertion delay, fe / proc, SS | at most 350 ps | 258.8 / 301.3 ps | r17 |
-| Skew, fe / proc, SS and FF | at most 80 ps | 19.6 / 49.9 ps at SS, 16.3 / 44.6 ps at FF | r17 |
-| Clock slew (signoff clocks) | at most 60 ps | 34.6 ps at TT | r17 |
-| Slew, capacitance (signoff electrical) | Liberty and SDC limits | worst slew 295.5 ps, load 16.3 fF, both at FF (limits 320 ps, 23.0 fF) | r17 |
-| SLVT share | at most 25% of cells | 0.22% | r17 |
-| Starting utilization, die | 50%, 3:2, long edge south | 50.35%, 183.24 x 122.16 um | r17 |
-| Static IR drop | at most 3% per rail | VDD 1.64%, VSS 1.53% | r17 |
-| Signal routing M1 to M7, power M8 and M9 | | no router violation, DRC passes (the deck on 50 of 247 windows) | r17 |
-| Layout revision | PARAMS.LAYOUT_REVISION raised on a new layout | 0x00000207 on 2.0's final netlist (scripts/revision_check.sh) | r17 |
-| Spare cells | every register within 30 um of an unused spare of each type, with any one group used up | 69 groups, 621 cells, none used; worst 24.76 um, an inverter (scripts/spare_check.tcl) | r17 |
-| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r17 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass, 11 runs; 99.7% lines, 99.6% branches; mutants 100% and 95% (control) | r17 |
-| Gate-level simulation | every run on both netlists | all pass from random starts and all ones | r17 |
-| Reset bound at power-on | every domain's outputs at reset by the fifth clock edge | 100 random starts pass | r17 |
-| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r17 |
-| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,001 to 1,002 flops | r17 |
-| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r17 |
-| Power on the workload | | 164.8 mW (SRAM share an estimate) | r17 |
-| Hand-off SDCs against sign-off | within 1 ps | miss: every mode and corner's worst slack within 0.54 ps, every endpoint within 0.65 ps except 614 port paths in shift mode at SS, up to 1.19 ps off, each with more than 4.8 ns of slack (`make check-views-sdc`; cause below) | r17 |
+| Sign-off | SIGNOFF PASS, func, shift and capture at SS, TT and FF | SIGNOFF PASS, 29 checks in `make signoff`, 30 with `--release` (lock and record judged there), none open (frozen, antenna, levels and faults not applicable) | r19 |
+| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 52,574 standard cells at AGGRESSORS = 7, 621 of them spares (46,152 synthesized) | r19 |
+| Setup at SS, func / shift / capture | met | +50.9 / +608.9 / +50.9 ps (the edge FIFO's read-data select in proc) | r19 |
+| Hold at SS, TT and FF, every mode | met | +29.3 / +16.0 / +3.6 ps (FF: `scan_in[3]` into the first flop of chain 3, shift mode) | r19 |
+| Insertion delay, fe / proc, SS | at most 350 ps | 260.4 / 302.5 ps | r19 |
+| Skew, fe / proc, SS and FF | at most 80 ps | 22.0 / 51.2 ps at SS, 18.4 / 42.8 ps at FF | r19 |
+| Clock slew (signoff clocks) | at most 60 ps | 25.9 ps at TT | r19 |
+| Slew, capacitance (signoff electrical) | Liberty and SDC limits | worst slew 255.9 ps at SS, load 13.8 fF at FF (limits 320 ps, 23.0 fF) | r19 |
+| SLVT share | at most 25% of cells | 0.18% | r19 |
+| Starting utilization, die | 50%, 3:2, long edge south | 50.35%, 183.24 x 122.16 um | r19 |
+| Static IR drop | at most 3% per rail | VDD 1.64%, VSS 1.53% | r19 |
+| Signal routing M1 to M7, power M8 and M9 | | no router violation, DRC passes (the deck on 50 of 247 windows) | r19 |
+| Layout revision | PARAMS.LAYOUT_REVISION raised on a layout that changes the logic | 0x00000207 on 2.1's final netlist, as on 2.0, whose logic it keeps (scripts/revision_check.sh) | r19 |
+| Lane port registers | within 20 um of their pins | 0 of 480 beyond, worst 9.75 um, median 4.61 um (scripts/lane_register_distance.tcl) | r19 |
+| Spare cells | every register within 30 um of an unused spare of each type, with any one group used up | 69 groups, 621 cells, none used; worst 28.73 um, a tie-high for the register in the south-west corner (scripts/spare_check.tcl) | r19 |
+| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r19 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass, 12 runs; 99.7% lines, 99.6% branches; mutants 100% and 95% (control) | r19 |
+| Gate-level simulation | every run on both netlists | all pass from random starts and all ones | r19 |
+| Reset bound at power-on | every domain's outputs at reset by the fifth clock edge | 100 random starts pass | r19 |
+| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r19 |
+| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,001 to 1,002 flops | r19 |
+| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r19 |
+| Power on the workload | | 164.6 mW (SRAM share an estimate) | r19 |
+| Hand-off SDCs against sign-off | within 1 ps | pass: every mode and corner within 1 ps, widest 0.92 ps (shift SS) (`make check-views-sdc`) | r19 |
 | Timing models against sign-off | within 1 ps | miss: every model within 0.24 ps of a flat timing of the layout on every port, but that flat timing, which reads the SDC views, is up to 1.19 ps from sign-off on 50 output checks in shift mode at SS (`make check-views-lib`; same cause) | r17 |
 
 ## Releases
@@ -80,6 +83,16 @@ The repository holds branch main only, so the releases are listed here.
 | 2.0 | cf680dd (run r17, a new layout of rtl/ at 9db484a with the spare cells) | the commit that adds the r17 record | [r17](runs/r17-release-2.0.rst), [r18](runs/r18-release-2.0.rst) | SIGNOFF PASS of signoff/kluang_xce.toml (29 checks, every own check passing), in the working checkout from an empty build folder (r17); SIGNOFF PASS from a clean clone on a machine with an empty build cache (run r18: flow at ba41d78, views and sign-off at ee300dc, which changes no stage input), `make signoff` (30 checks, every own check passing) and `signoff run signoff/kluang_xce.toml --release` (30 checks), GDS, netlist and SPEF equal to r17's | DR-22, the items below |
 
 ## What is closed and what is open
+
+Release 2.1 closes DR-22 (doc/design_review.rst). The flow now moves every lane port
+register below its pin before the scan chains are stitched, and after global placement
+holds it with its input buffer in one of 32 placement regions along the south edge
+(flow/lane_port_stitch.tcl, flow/lane_port_regions.tcl; run x01 found the cause). On
+2.1 every one of the 480 stands within 10.02 um of its pin (2.0: 36 beyond 20 um, up
+to 87.5 um), and `make own-checks` now includes that check. The logic is 2.0's, but the
+chains run in another order, so a test program must tell the two apart: LAYOUT_REVISION
+is 3 (PARAMS 0x00000307) and the layout was made again from synthesis (r20). Run r19
+had taken the same flow through sign-off at revision 2 and passed; it is not a release.
 
 Release 2.0 closes DR-25 and DR-26 (doc/design_review.rst). CONFIG_READY, which gates
 every arm, now needs fe as well as proc to hold the configuration, so an arm after a
@@ -193,8 +206,8 @@ Python 3.
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
 | `tests/cases/config_arm/run.sh` | the bench's config_arm run on rtl/ and on RTL that meets the bound exactly, which must pass, and on three bad RTL patches, which must fail (in `make ci`) |
 | `tests/cases/bench_aggressors4/run.sh` | every bench run at AGGRESSORS 4 on rtl/, which must pass, and on 1.3's arm gate, which must fail (in `make ci`) |
-| `make lane-distance [DATABASE=...]`, `make test-lane-distance` | lane port register to pin distance, at most 20 um (DR-22), on the placed or a given database; the second on its bad inputs (not in `make ci`) |
-| `make place LANE_PORT_REGIONS=1` | the placement trial of run x01; the switch must be given to every later make call too |
+| `make lane-distance [DATABASE=...]`, `make test-lane-distance` | lane port register to pin distance, at most 20 um (DR-22), on the placed or a given database; the second on its bad inputs (on the final layout both are in `make own-checks` and `make test-own-checks`, not in `make ci`) |
+| `make ... LANE_PORT_REGIONS=0` | the flow without the lane port regions, as 2.0 was placed; the switch must be given to every make call from placement on |
 
 The project's own checks, for what `signoff` does not measure:
 
@@ -209,10 +222,10 @@ The project's own checks, for what `signoff` does not measure:
 | scripts/reset_start.sh | every domain output at its reset value by the fifth edge of its clock port after the reset falls, from 100 random power-on states (Verilator), on a netlist or the RTL | tests/cases/reset_start (the RTL with the gate reset patched out is its bad input) |
 | scripts/eco/cone_diff.py (releases 1.1 to 1.3, at 1178622) | the ECO's changed registers and copied gates, by logic | tests/cases/eco |
 | scripts/spare_check.tcl | every spare group present and tied, outputs open, dont_touch set, no SLVT, used spares listed, each register within 30 um of an unused spare of each type with any one group used up | tests/cases/spares |
-| scripts/revision_check.sh | PARAMS.LAYOUT_REVISION on an RTL folder or a final netlist (2 on release 2.0) | tests/cases/revision |
+| scripts/revision_check.sh | PARAMS.LAYOUT_REVISION on an RTL folder or a final netlist (3 on release 2.1, 2 on 2.0) | tests/cases/revision |
 | scripts/eco/spare_map.py (release 1.3, at 1178622) | the metal-only ECO's changed register inputs, by proof, and their patch on existing nets and spares | tests/cases/metal_eco |
 | flow/metal_eco.tcl, its write session (release 1.3, at 1178622) | every net of the written database with exactly the pins of the edited one | the broken DEF of r16's second try (r16 record) |
-| scripts/lane_register_distance.tcl | every lane port register within 20 um of its pin (the plan's placement rule, DR-22); run by `make lane-distance`, like the view checks outside `make signoff`; a miss on 2.0 (36 of 480 beyond, worst 87.48 um, on r18's final database), listed under open items | tests/cases/lane_register_distance |
+| scripts/lane_register_distance.tcl | every lane port register within 20 um of its pin (the plan's placement rule, DR-22), on the final layout in `make own-checks` from 2.1; a miss on 2.0 (36 of 480 beyond, worst 87.48 um, on r18's final database), a pass on 2.1 (r20) | tests/cases/lane_register_distance |
 | scripts/views/check_no_paths.py, scripts/views/fixed_dates.py | no view names the checkout or build folder; GDS and SPEF dates fixed | tests/cases/release |
 
 build/ is a link to a folder outside the checkout, made by hand, so a clean checkout
