@@ -140,7 +140,7 @@ $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
-	DATABASE=$(RESULTS)/6_1_fill.odb $(OPENROAD) -exit -no_init flow/hold_eco.tcl 2>&1 | tee $(LOGS)/6_0_hold_eco.log
+	DATABASE=$(RESULTS)/6_1_fill.odb $(OPENROAD) -exit -no_init flow/hold_eco.tcl 2>&1 | tee $(WORK_HOME)/hold_eco.log
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 # the layout that is handed over, release 2.0: the flow's own layout of rtl/, spare
