@@ -1,5 +1,5 @@
 # kluang_xce capture mode, written by scripts/handoff_sdc/write_views.py from constraints/capture.sdc
-# on the layout whose netlist 6_final.v has sha256 42e534eafe68158691a9da11da81e656e0859a8318a98c0d23c68c73a6c3b2b9
+# on the layout whose netlist 6_final.v has sha256 a718a712df90970bbe23d103d1e7ff9e0a20b033b7c49bec109d2854cef43528
 # Units: time in ps, capacitance in fF, as in the ASAP7 libraries.
 # Sign-off also enables recovery, removal and clock-gating checks in the timer.
 
