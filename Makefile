@@ -143,7 +143,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	DATABASE=$(RESULTS)/6_1_fill.odb $(OPENROAD) -exit -no_init flow/hold_eco.tcl 2>&1 | tee $(WORK_HOME)/hold_eco.log
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
-# the layout that is handed over, release 2.0: the flow's own layout of rtl/, spare
+# the layout that is handed over, release 2.1: the flow's own layout of rtl/, spare
 # cells included (flow/spare_groups.tcl in the clock tree stage)
 FINAL_RESULTS = $(RESULTS)
 SIGNOFF_NAME = kluang_xce

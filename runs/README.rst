@@ -231,7 +231,18 @@ taps, in um2. A dash means the run did not reach that stage.
      - 0
      - 0 (router); drc passes
      - 52,574 cells, 7,265.3 um2
+   * - r20
+     - 89851e3 for the flow, 86a06d8 for the final stage with the hold ECO, b889473
+       for views and sign-off (release 2.1), clean clone with an empty build folder
+     - GDS and the whole sign-off run, with and without --release: SIGNOFF PASS (the
+       first sign-off, before the hold ECO, failed hold at FF by 1.8 ps on one SRAM pin)
+     - 59.4, 631.0, 59.4
+     - 0
+     - +3.8
+     - 0
+     - 0 (router); drc passes
+     - 52,490 cells, 7,248.3 um2
 
 Records: `r01 <r01-trial-placement-a6.rst>`_, `r02 <r02-placement-a7.rst>`_,
-`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_, `r07 <r07-eco.rst>`_, `r08 <r08-second-signoff.rst>`_, `r08-eco <r08-eco.rst>`_, `r09 <r09-third-signoff.rst>`_, `r10 <r10-release-1.0.1.rst>`_, `r10 reset starts <r10-reset-start-release.rst>`_, `r11 <r11-eco-dr21.rst>`_, `r12 <r12-eco-dr21-closed.rst>`_, `r13 <r13-release-1.1.rst>`_, `r14 <r14-spares.rst>`_, `r15 <r15-release-1.2.rst>`_, `r16 <r16-metal-eco-dr24.rst>`_, `r17 <r17-release-2.0.rst>`_, `r18 <r18-release-2.0.rst>`_, `r19 <r19-lane-port-regions.rst>`_.
+`r03 <r03-clock-tree-hold.rst>`_, `r04 <r04-clock-tree-hb.rst>`_, `r05 <r05-clock-roots.rst>`_, `r06 <r06-first-signoff.rst>`_, `r07 <r07-eco.rst>`_, `r08 <r08-second-signoff.rst>`_, `r08-eco <r08-eco.rst>`_, `r09 <r09-third-signoff.rst>`_, `r10 <r10-release-1.0.1.rst>`_, `r10 reset starts <r10-reset-start-release.rst>`_, `r11 <r11-eco-dr21.rst>`_, `r12 <r12-eco-dr21-closed.rst>`_, `r13 <r13-release-1.1.rst>`_, `r14 <r14-spares.rst>`_, `r15 <r15-release-1.2.rst>`_, `r16 <r16-metal-eco-dr24.rst>`_, `r17 <r17-release-2.0.rst>`_, `r18 <r18-release-2.0.rst>`_, `r19 <r19-lane-port-regions.rst>`_, `r20 <r20-release-2.1.rst>`_.
 Experiments, placement only: `x01 <x01-dr22-port-register-regions.rst>`_.

@@ -2,19 +2,19 @@ name,figure,value
 kluang_xce,bench_edges_per_kcycle,1000
 kluang_xce,bench_traffic_end_ns,11496
 kluang_xce,bench_traffic_start_ns,2069
-kluang_xce,cell_area_um2,7265.29
+kluang_xce,cell_area_um2,7248.33
 kluang_xce,core_area_um2,20806.1
 kluang_xce,die_area_um2,22384.6
 kluang_xce,excepted_endpoints,1936
 kluang_xce,exceptions,24
-kluang_xce,hold_slack_ns,0.003622
+kluang_xce,hold_slack_ns,0.003834
 kluang_xce,max_delays_ns,18.941
 kluang_xce,period_ns,0.941
-kluang_xce,power_mw,164.633
-kluang_xce,setup_slack_ns,0.050901
-kluang_xce,synth_cells,46152
+kluang_xce,power_mw,164.635
+kluang_xce,setup_slack_ns,0.059386
+kluang_xce,synth_cells,46010
 kluang_xce,timed_endpoints,51351
-kluang_xce,wire_length_um,309005
+kluang_xce,wire_length_um,307236
 kluang_xce_eco,bench_edges_per_kcycle,1000
 kluang_xce_eco,bench_traffic_end_ns,11496
 kluang_xce_eco,bench_traffic_start_ns,2069

@@ -8,9 +8,9 @@ squared per bin in fourteen 128x64 two-port SRAMs on a 1.0625 GHz core clock. Th
 host reads the bins over a 125 MHz register port. The block is signed off flat in
 ASAP7 at 941 ps (SS, 0.63 V, 100 C) in three modes (func, shift, capture).
 
-![layout](runs/r19-layout.png)
+![layout](runs/r20-layout.png)
 
-The layout above is release 2.1's (run r19), coloured by unit, with the fourteen SRAMs
+The layout above is release 2.1's (run r20), coloured by unit, with the fourteen SRAMs
 along the north edge and the lane port registers in a band along the south edge.
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and registers in
@@ -33,41 +33,41 @@ from the first synthesis (flow/outline.mk): die 183.24 x 122.16 um, die_area_um2
 
 ## Targets and results
 
-Figures are from run r19, release 2.1: a new layout of the same rtl/ as 2.0 (commit
-9db484a) with the lane port regions on, built from an empty build folder in a clone of
-main on a machine with an empty build cache at NUM_CORES 12 (`make final`, `make
-views-update`, then `make signoff RECORD=1` and `signoff run --release` side by side),
-and signed off with signoff/kluang_xce.toml ([record](runs/r19-release-2.1.rst)). Proc
-figures that include SRAM pins or the power of the SRAMs rest on the typical-only SRAM
-model and are estimates.
+Figures are from run r20, release 2.1: a new layout of rtl/ at commit 89851e3 (2.0's
+logic with LAYOUT_REVISION 3) with the lane port regions on and the hold ECO stage,
+built from an empty build folder in a clean clone of main at NUM_CORES 12 (`make
+final`, `make views-update`, then `make signoff RECORD=1` and `signoff run --release`
+side by side at b889473), and signed off with signoff/kluang_xce.toml
+([record](runs/r20-release-2.1.rst)). Proc figures that include SRAM pins or the power
+of the SRAMs rest on the typical-only SRAM model and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, func, shift and capture at SS, TT and FF | SIGNOFF PASS, 29 checks in `make signoff`, 30 with `--release` (lock and record judged there), none open (frozen, antenna, levels and faults not applicable) | r19 |
-| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 52,574 standard cells at AGGRESSORS = 7, 621 of them spares (46,152 synthesized) | r19 |
-| Setup at SS, func / shift / capture | met | +50.9 / +608.9 / +50.9 ps (the edge FIFO's read-data select in proc) | r19 |
-| Hold at SS, TT and FF, every mode | met | +29.3 / +16.0 / +3.6 ps (FF: `scan_in[3]` into the first flop of chain 3, shift mode) | r19 |
-| Insertion delay, fe / proc, SS | at most 350 ps | 260.4 / 302.5 ps | r19 |
-| Skew, fe / proc, SS and FF | at most 80 ps | 22.0 / 51.2 ps at SS, 18.4 / 42.8 ps at FF | r19 |
-| Clock slew (signoff clocks) | at most 60 ps | 25.9 ps at TT | r19 |
-| Slew, capacitance (signoff electrical) | Liberty and SDC limits | worst slew 255.9 ps at SS, load 13.8 fF at FF (limits 320 ps, 23.0 fF) | r19 |
-| SLVT share | at most 25% of cells | 0.18% | r19 |
-| Starting utilization, die | 50%, 3:2, long edge south | 50.35%, 183.24 x 122.16 um | r19 |
-| Static IR drop | at most 3% per rail | VDD 1.64%, VSS 1.53% | r19 |
-| Signal routing M1 to M7, power M8 and M9 | | no router violation, DRC passes (the deck on 50 of 247 windows) | r19 |
-| Layout revision | PARAMS.LAYOUT_REVISION raised on a layout that changes the logic | 0x00000207 on 2.1's final netlist, as on 2.0, whose logic it keeps (scripts/revision_check.sh) | r19 |
-| Lane port registers | within 20 um of their pins | 0 of 480 beyond, worst 9.75 um, median 4.61 um (scripts/lane_register_distance.tcl) | r19 |
-| Spare cells | every register within 30 um of an unused spare of each type, with any one group used up | 69 groups, 621 cells, none used; worst 28.73 um, a tie-high for the register in the south-west corner (scripts/spare_check.tcl) | r19 |
-| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r19 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass, 12 runs; 99.7% lines, 99.6% branches; mutants 100% and 95% (control) | r19 |
-| Gate-level simulation | every run on both netlists | all pass from random starts and all ones | r19 |
-| Reset bound at power-on | every domain's outputs at reset by the fifth clock edge | 100 random starts pass | r19 |
-| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r19 |
-| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,001 to 1,002 flops | r19 |
-| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r19 |
-| Power on the workload | | 164.6 mW (SRAM share an estimate) | r19 |
-| Hand-off SDCs against sign-off | within 1 ps | pass: every mode and corner within 1 ps, widest 0.92 ps (shift SS) (`make check-views-sdc`) | r19 |
-| Timing models against sign-off | within 1 ps | miss: every model within 0.24 ps of a flat timing of the layout on every port, but that flat timing, which reads the SDC views, is up to 1.19 ps from sign-off on 50 output checks in shift mode at SS (`make check-views-lib`; same cause) | r17 |
+| Sign-off | SIGNOFF PASS, func, shift and capture at SS, TT and FF | SIGNOFF PASS, 29 checks in `make signoff`, 30 with `--release` (record judged there), none open (frozen, antenna, levels and faults not applicable) | r20 |
+| Placed cells | about 50,000 (AGGRESSORS 4 to 7) | 52,490 standard cells at AGGRESSORS = 7, 621 of them spares (46,010 synthesized) | r20 |
+| Setup at SS, func / shift / capture | met | +59.4 / +631.0 / +59.4 ps (the lane input `lane_data[48]`) | r20 |
+| Hold at SS, TT and FF, every mode | met | +26.7 / +18.4 / +3.8 ps (FF: `scan_in[0]` into the first flop of chain 0, shift mode) | r20 |
+| Insertion delay, fe / proc, SS | at most 350 ps | 260.5 / 302.2 ps | r20 |
+| Skew, fe / proc, SS and FF | at most 80 ps | 22.8 / 48.1 ps at SS, 21.2 / 43.3 ps at FF | r20 |
+| Clock slew (signoff clocks) | at most 60 ps | 29.8 ps at TT | r20 |
+| Slew, capacitance (signoff electrical) | Liberty and SDC limits | worst slew 275.0 ps, load 15.2 fF, both at FF (limits 320 ps, 23.0 fF) | r20 |
+| SLVT share | at most 25% of cells | 0.23% | r20 |
+| Starting utilization, die | 50%, 3:2, long edge south | 50.22%, 183.24 x 122.16 um | r20 |
+| Static IR drop | at most 3% per rail | VDD 1.64%, VSS 1.53% | r20 |
+| Signal routing M1 to M7, power M8 and M9 | | no router violation, DRC passes (the deck on 50 of 247 windows) | r20 |
+| Layout revision | PARAMS.LAYOUT_REVISION raised on a layout that a host or test program must tell apart | 0x00000307 on 2.1's final netlist (scripts/revision_check.sh) | r20 |
+| Lane port registers | within 20 um of their pins | 0 of 480 beyond, worst 10.02 um, median 4.62 um (scripts/lane_register_distance.tcl) | r20 |
+| Spare cells | every register within 30 um of an unused spare of each type, with any one group used up | 69 groups, 621 cells, none used; worst 28.78 um, a tie-high for a port register in the south-west corner (scripts/spare_check.tcl) | r20 |
+| Throughput | 1 victim edge per proc_clk cycle | 1,000 edges per 1,000 proc_clk cycles (bench_edges_per_kcycle) | r20 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass, 12 runs; 99.7% lines, 99.6% branches; mutants 100% and 95% (control) | r20 |
+| Gate-level simulation | every run on both netlists | all pass from random starts and all ones | r20 |
+| Reset bound at power-on | every domain's outputs at reset by the fifth clock edge | 100 random starts pass | r20 |
+| Pulse check, RTL and final netlist | two pulses per trigger, none else | pass | r20 |
+| Scan shift through every chain | every chain, balanced within 10% | 8 of 8 chains, 1,001 to 1,002 flops | r20 |
+| Four-state reset simulation | no unknown control output | pass on the RTL and the final netlist | r20 |
+| Power on the workload | | 164.6 mW (SRAM share an estimate) | r20 |
+| Hand-off SDCs against sign-off | within 1 ps | miss: func and capture within 0.81 ps and shift at TT within 0.86 ps, but in shift mode at SS and FF 1,170 and 1,165 port paths are up to 4.59 and 2.26 ps off (`make check-views-sdc`; cause below) | r20 |
+| Timing models against sign-off | within 1 ps | miss: every model within 0.24 ps of a flat timing of the layout on every port, but that flat timing, which reads the SDC views, is up to 4.59 ps from sign-off in shift mode at SS and 2.26 ps at FF (`make check-views-lib`; same cause) | r20 |
 
 ## Releases
 
@@ -80,7 +80,8 @@ The repository holds branch main only, so the releases are listed here.
 | 1.1 | 95fdc78 (run r12, the DR-21 ECO on 1.0.1's layout) | 95fdc78 | [r12](runs/r12-eco-dr21-closed.rst), [r13](runs/r13-release-1.1.rst) | SIGNOFF PASS from a clean checkout of 95fdc78 with an empty build folder (run r13): `make signoff` (31 checks, every own check passing) and `signoff run signoff/kluang_xce_eco.toml --release` (31 checks); GDS, netlist and SPEF equal to r12's | DR-22, DR-25, DR-26 |
 | 1.2 | the commit that adds the r14 record (run r14, spare cells on 1.1's layout) | 2589324 (nine timing models added to the views) | [r14](runs/r14-spares.rst), [r15](runs/r15-release-1.2.rst) | SIGNOFF PASS from a clean clone with an empty build folder (run r15: layout stages from e90b6cb, then at 2589324, which changes no stage input, `make signoff` (30 checks, every own check passing) and `signoff run signoff/kluang_xce_spare.toml --release` (30 checks)); GDS, netlist and SPEF equal to r14's; the lock check was not applicable there (the clone stood away from the lock) and passed in the working checkout | DR-22, DR-25, DR-26 |
 | 1.3 | the commit that adds the r16 record (run r16, DR-24 in metal on 1.2's spares; masks M1, V1, M2, V2 and M3 new, every base layer and V0, V3 to M9 held); the ECO stages build it at 1178622 | same commit | [r16](runs/r16-metal-eco-dr24.rst) | SIGNOFF PASS of signoff/kluang_xce_metal.toml in the working checkout (run r16; every own check passing); no release run from a clean checkout was made | DR-22, DR-25, DR-26 |
-| 2.0 | cf680dd (run r17, a new layout of rtl/ at 9db484a with the spare cells) | the commit that adds the r17 record | [r17](runs/r17-release-2.0.rst), [r18](runs/r18-release-2.0.rst) | SIGNOFF PASS of signoff/kluang_xce.toml (29 checks, every own check passing), in the working checkout from an empty build folder (r17); SIGNOFF PASS from a clean clone on a machine with an empty build cache (run r18: flow at ba41d78, views and sign-off at ee300dc, which changes no stage input), `make signoff` (30 checks, every own check passing) and `signoff run signoff/kluang_xce.toml --release` (30 checks), GDS, netlist and SPEF equal to r17's | DR-22, the items below |
+| 2.0 | cf680dd (run r17, a new layout of rtl/ at 9db484a with the spare cells) | the commit that adds the r17 record | [r17](runs/r17-release-2.0.rst), [r18](runs/r18-release-2.0.rst) | SIGNOFF PASS of signoff/kluang_xce.toml (29 checks, every own check passing), in the working checkout from an empty build folder (r17); SIGNOFF PASS from a clean clone on a machine with an empty build cache (run r18: flow at ba41d78, views and sign-off at ee300dc, which changes no stage input), `make signoff` (30 checks, every own check passing) and `signoff run signoff/kluang_xce.toml --release` (30 checks), GDS, netlist and SPEF equal to r17's | DR-22 |
+| 2.1 | 86a06d8 (run r20, a new layout of rtl/ at 89851e3, LAYOUT_REVISION 3, with the lane port regions and the hold ECO stage) | b889473 | [r19](runs/r19-lane-port-regions.rst), [r20](runs/r20-release-2.1.rst) | SIGNOFF PASS from a clean clone of main with an empty build folder (run r20: flow at 89851e3, final stage again at 86a06d8, views and sign-off at b889473, which changes no stage input), `make signoff` (29 checks, every own check passing) and `signoff run signoff/kluang_xce.toml --release` (30 checks) | the items below |
 
 ## What is closed and what is open
 
@@ -91,7 +92,10 @@ holds it with its input buffer in one of 32 placement regions along the south ed
 2.1 every one of the 480 stands within 10.02 um of its pin (2.0: 36 beyond 20 um, up
 to 87.5 um), and `make own-checks` now includes that check. The logic is 2.0's, but the
 chains run in another order, so a test program must tell the two apart: LAYOUT_REVISION
-is 3 (PARAMS 0x00000307) and the layout was made again from synthesis (r20). Run r19
+is 3 (PARAMS 0x00000307) and the layout was made again from synthesis (r20). Its first
+sign-off missed hold at FF by 1.8 ps on one SRAM read enable. A new stage after routing
+(flow/hold_eco.tcl) gives that path's inverter and flop their RVT twins, which have the
+same footprint and pins, so no wire is redone, and the second sign-off passed. Run r19
 had taken the same flow through sign-off at revision 2 and passed; it is not a release.
 
 Release 2.0 closes DR-25 and DR-26 (doc/design_review.rst). CONFIG_READY, which gates
@@ -113,31 +117,33 @@ of earlier releases and their records).
 
 Open or not done:
 
-* Setup at SS is +6.8 ps on lane_data[213], whose register stands 3.0 um from its pin:
-  hold repair at FF put two HB4xp67 delay cells on the input, about 209 ps at SS
-  (r17 record).
-* The SDC views miss their 1 ps tolerance in shift mode at SS (`make check-views-sdc`
-  and the flat half of `make check-views-lib`, 614 port paths, up to 1.19 ps, all with
-  more than 4.8 ns of slack). Sign-off times each corner in a session of its own, so
-  at_mean_arrival names a different reference pin at each corner (in shift mode at SS
-  u_proc_core.g_slot[6].u_bank_a.address_bin[5]), while a view is one SDC for every
-  corner and names the single pin nearest the mean at all three, which on this layout
-  is 1.01 ps from it. A try that kept one pin and moved the port delays by the pin's
-  distance from the mean made shift mode worse (1.29 ps at SS, 1.06 at FF) and was
-  taken back; the view would have to allow for the late and early arrivals at each
-  corner's own pin (r17 record). The models themselves match the flat timing within
-  0.24 ps on every port.
+* The SDC views miss their 1 ps tolerance in shift mode at SS and FF on 2.1 (`make
+  check-views-sdc`; every other mode and corner is within 0.86 ps). The misses are port
+  paths: at SS 1,170 (564 input setup, 506 input hold, 100 output), up to 4.59 ps, and at
+  FF 1,165, up to 2.26 ps. Setup on them keeps more than 4.8 ns of slack. On input hold
+  the view is optimistic at SS by up to 4.59 ps (`acq_stop`: sign-off +26.7 ps, view
+  +31.3 ps) and pessimistic at FF by up to 1.30 ps (`scan_in[0]`: sign-off +3.8 ps, view
+  +2.5 ps). Sign-off times each corner in a session of its own, so at_mean_arrival names
+  a different reference pin at each corner, while a view is one SDC for every corner and
+  names the single pin nearest the mean at all three. On 2.1 the best such pin for
+  scan_clk in shift mode is 2.55 ps from the mean at one corner. The size of the miss
+  follows the layout: 1.19 ps at SS on 2.0 (r17), none on r19. A try on 2.0 that kept
+  one pin and moved the port delays by the pin's distance from the mean made shift mode
+  worse and was taken back (r17 record). A fix needs a view per corner, or delays that
+  allow for each corner's own pin.
 * The deck of sign-off's DRC runs on 50 of the die's 247 windows a draw. Three draws
-  passed on r17 (the default, `--seed 2` and `--seed 3`); their overlap was not counted,
-  so at most 150 windows were checked.
-* 36 of the 480 lane input registers stand more than 20 um from their pins (up to
-  87.5 um, lane_edge[0]), against the plan's placement rule; every lane input meets
-  setup (design review DR-22). A trial at placement (run x01, `LANE_PORT_REGIONS=1`)
-  holds every one within 9.75 um; it is not in a layout yet.
-* The spare bound of 30 um holds with any one group used up (24.76 um worst on 2.0),
-  but not when several groups along the south edge are used: with three TIEHIs of the
-  south row taken and one more group used up, 33.53 to 42.07 um on 2.0 (r18 record),
-  33.6 um on 1.2.
+  passed on 2.1 (r20: the default, `--seed 2` and `--seed 3`), as on r17 and r19; their
+  overlap was not counted, so at most 150 windows were checked on each layout.
+* The spare bound of 30 um holds with any one group used up (28.78 um worst on 2.1, a
+  tie-high for a port register in the south-west corner; 24.76 um on 2.0), but not
+  when several groups along the south edge are used: with three TIEHIs of the south row
+  taken and one more group used up, 33.53 to 42.07 um on 2.0 (r18 record), 33.6 um on
+  1.2. On 2.1, whose port registers stand nearer the south edge, that case was not
+  measured.
+* Release 2.1 was built once, in a clean clone (r20). No second build was compared
+  with it, as r18 did for 2.0. Its hold ECO (flow/hold_eco.tcl) lists two cells of this
+  layout by name, and any flow change that renames or replaces them stops the stage
+  until the list is made again from that layout's sign-off.
 * The bench runs at AGGRESSORS 7 in sign-off and at 4 in `tests/cases/bench_aggressors4/run.sh`
   (every run passes; 1.3's arm gate fails `stopped_fe` with 15 errors there, and
   `config_arm` stops at its limit of 40 errors). Sizes 5 and 6 are not run, and
