@@ -9,31 +9,40 @@ read by the host over a 125 MHz register port. It is a hard block of 183.24 x
 122.16 um in ASAP7, signed off flat at 941 ps (SS, 0.63 V, 100 C) in three modes
 (func, shift, capture).
 
-The layout handed over is release 2.1, run r19. It is a new layout of the same rtl/
-as release 2.0, built from synthesis to GDS by the flow of commit 960843d with
-``LANE_PORT_REGIONS=1``, which is now the default, and the synthesized netlist is
-2.0's. rtl/ carries design review changes DR-21 (a reset for the fe and proc clock
+The layout handed over is release 2.1, run r20. It is a new layout of rtl/ at
+commit 89851e3, which is 2.0's logic with LAYOUT_REVISION raised to 3, built from
+synthesis to GDS with the lane port regions (``LANE_PORT_REGIONS=1``, now the
+default). rtl/ carries design review changes DR-21 (a reset for the fe and proc clock
 controllers) and DR-24 (the layout revision in PARAMS), and mends DR-25 and DR-26.
-The one change in the flow places every lane port register and its input buffer below
-the register's pin, in one of 32 placement regions, before the scan chains are
-stitched, so every lane port register now stands within 20 um of its pin (DR-22, see
-Port budgets). 2.1 replaced 2.0's placement of the lane port registers, which left 36
-of them farther away. The logic is unchanged, so PARAMS still reads 0x00000207 (see
-Layout revision). The flow places 69 groups of spare cells (621 cells) in the clock
-tree stage, so they are routed with the rest of the block, and none of them is used
-(see Spare cells).
+The lane port regions place every lane port register and its input buffer below the
+register's pin, in one of 32 placement regions, before the scan chains are stitched,
+so every lane port register now stands within 20 um of its pin (DR-22, see Port
+budgets). 2.0's placement left 36 of them farther away. The chains are stitched in
+another order than on 2.0, so 2.1 reads PARAMS 0x00000307 (see Layout revision). The
+flow places 69 groups of spare cells (621 cells) in the clock tree stage, so they are
+routed with the rest of the block, and none of them is used (see Spare cells).
 
-r19 ran from an empty build folder in a clone of the repository. Sign-off with
+After the fill, a hold ECO stage (``flow/hold_eco.tcl``) gives listed cells their RVT
+twins, which have the same footprint and pins, so nothing is placed or routed again.
+The first sign-off of r20 found the read enable of the SRAM in slot 6, bank B
+(``u_proc_core.g_slot[6].u_bank_b.u_sram.u_macro/ren_in``) 1.8 ps short of hold at
+FF, and the stage now swaps that path's inverter and launching flop. The layout
+handed over is the one after the stage, and every other r20 figure here is measured
+on it.
+
+r20 ran in a clean clone of the repository with an empty build folder. Sign-off with
 ``signoff/kluang_xce.toml`` gave SIGNOFF PASS with 29 checks passed and five not
 applicable. [frozen] is one of those five, because every cell and mask of 2.1 is new,
 and [record] only wrote the run's figures. A release sign-off (``--release``) of the
-same build gave SIGNOFF PASS with 30 checks passed, [record] among them. 2.1 has not
-been built again on a machine with an empty build cache. Releases 1.1 to 1.3 were
-ECOs that started from the routed 1.0.1 layout and added DR-21, the spare cells and
-DR-24 in turn.
+same build gave SIGNOFF PASS with 30 checks passed, [record] among them. ``make
+check-views-sdc`` and ``make check-views-lib`` failed in shift mode at SS and FF (see
+Open points). 2.1 has not been built again on a machine with an empty build cache.
+Run r19 took the same flow through sign-off at LAYOUT_REVISION 2 and was not
+released. Releases 1.1 to 1.3 were ECOs that started from the routed 1.0.1 layout and
+added DR-21, the spare cells and DR-24 in turn.
 
-Figures here come from r19 unless a sentence names another run. The point still open
-that concerns the top is given at the end.
+Figures here come from r20 unless a sentence names another run. The points still
+open that concern the top are given at the end.
 
 Hand-off views
 --------------
@@ -42,11 +51,11 @@ Hand-off views
 ``build/kluang_xce/views``. It runs no flow stage and stops if the final layout is
 missing. ``make views-update`` runs it and then copies the small views into
 ``views/``, where they are committed. Sign-off's rebuilt check holds every
-committed copy to the build, and on r19 all fourteen matched. views/ holds the views
+committed copy to the build, and on r20 all fourteen matched. views/ holds the views
 of the release handed over. Those of earlier releases stand at their release
 commits.
 
-.. list-table:: Views of r19
+.. list-table:: Views of r20
    :header-rows: 1
 
    * - View
@@ -82,17 +91,17 @@ Files named without ``views/`` are in the build folder only. The GDS view is the
 final GDS with its date records set to zero, so its digest does not depend on when it
 was written. The top can check the copies it receives against these digests.
 
-.. list-table:: SHA-256 of the r19 views
+.. list-table:: SHA-256 of the r20 views
    :header-rows: 1
 
    * - File
      - SHA-256
    * - ``kluang_xce.gds``
-     - ``b29f0bd26251c2f06d632107ca61f17ea611df2b4c87721598b8c2d3d92434fd``
+     - ``e17136f0d3790491ec026e22ca4f9139fd76ca1d37cd9265ddc850e16ac9921c``
    * - ``kluang_xce.v``
-     - ``dc471095a5c4592ebda83082869e0059c67a936b7d48f9070a56849a5905571e``
+     - ``a718a712df90970bbe23d103d1e7ff9e0a20b033b7c49bec109d2854cef43528``
    * - ``kluang_xce_ss.spef``, ``kluang_xce_tt.spef``, ``kluang_xce_ff.spef``
-     - ``a59f7aaeceb50cfad8854e1d37f0f8b3d75d7b4251460c5485bd4b7807498992``
+     - ``ec14fac34b26af0f67609e9675b8938881e92e97183c743fa31393d06bd935f9``
 
 The netlist digest is also written at the head of each SDC view, so a view can be
 matched to the layout it was made for.
@@ -106,7 +115,7 @@ top's timer must therefore accept ``-reference_pin`` on ``set_input_delay`` and
 ``set_output_delay``, as OpenSTA does. Times in the views are in ps and
 capacitances in fF, as in the ASAP7 libraries.
 
-.. list-table:: Reference pins of the SDC views, r19
+.. list-table:: Reference pins of the SDC views, r20
    :header-rows: 1
 
    * - Clock
@@ -115,38 +124,65 @@ capacitances in fF, as in the ASAP7 libraries.
      - Off the mean, at most (ps)
    * - fe_clk
      - func, capture
-     - ``u_fe_status.status_data[12]$_SDFFCE_PN0P_/CLK``
-     - 0.08
+     - ``u_fe_core.u_lane_port.port_data[39]$_DFF_P_/CLK``
+     - 0.27
    * - proc_clk
      - func, capture
-     - ``u_proc_core.g_slot[4].u_bank_b.oldest_word[36]$_DFF_P_/CLK``
-     - 0.14
+     - ``u_proc_core.g_slot[5].u_bank_b.data_word[1]$_DFF_P_/CLK``
+     - 0.10
    * - host_clk
      - func
-     - ``u_proc_request.request$_SDFFE_PN0P_/CLK``
-     - 0.15
+     - ``u_host.state[4]$_DFF_P_/CLK``
+     - 0.32
    * - scan_clk
      - shift
-     - ``u_proc_core.g_slot[5].u_bank_b.oldest_word[24]$_DFF_P_/CLK``
-     - 0.82
+     - ``u_proc_core.g_slot[4].u_bank_a.older_word[9]$_DFF_P_/CLK``
+     - 2.55
    * - scan_clk
      - capture
-     - ``u_host.cfg_prbs[9]$_SDFFE_PN0P_/CLK``
-     - 0.13
+     - ``u_host.host_rdata[28]$_SDFF_PN0_/CLK``
+     - 0.09
 
 In func mode scan_clk reaches no register, so its budgets count from its edge at
 the port. The pins change with every layout, and all five changed from 2.0 to 2.1
-although the logic did not. The views must therefore be taken from the same run as
-the netlist and SPEF they are used with.
+although the logic differs only in LAYOUT_REVISION. The views must therefore be
+taken from the same run as the netlist and SPEF they are used with.
 
 ``make check-views-sdc`` times each SDC view on the final layout with sign-off's
 libraries and parasitics and compares the slack with sign-off's, allowing 1 ps. On
-r19 the check passed. Every sign-off endpoint (34,138 to 34,210 in each mode and
-corner) came within 1 ps, and the worst setup and hold slack within 0.82 ps. The
-widest difference is 0.922 ps, in shift mode at SS, where the view counts the budgets
-from a reference pin up to 0.82 ps off the mean scan_clk arrival, the largest offset
-in the table above. The margin to the tolerance is therefore small in shift mode, and
-it depends on how close a register happens to sit to the mean on each layout.
+r20 the check failed in shift mode at SS and FF. In func and capture at every corner,
+and in shift at TT, every sign-off endpoint (34,138 to 34,210 in each mode and
+corner) came within 1 ps, the widest difference being 0.854 ps (shift, TT).
+
+.. list-table:: make check-views-sdc on r20, shift mode
+   :header-rows: 1
+
+   * - Corner
+     - Endpoints off by more than 1 ps
+     - Widest difference (ps)
+     - Worst hold, sign-off (ps)
+     - Worst hold, view (ps)
+   * - SS
+     - 1,170 of 34,210
+     - 4.590
+     - 26.705
+     - 31.295
+   * - FF
+     - 1,165 of 34,210
+     - 2.257
+     - 3.834
+     - 2.537
+
+The differences lie on the paths through the ports, which in shift mode all count
+their budgets from the scan_clk reference pin. Sign-off chooses that pin again at
+each corner, while the view names one pin for all three. On r20 the shift view's pin
+is 2.55 ps off the mean scan_clk arrival at SS and 1.78 ps at FF. At SS the view's
+worst hold slack is therefore 4.6 ps more optimistic than sign-off's (whose worst is
+on the input ``acq_stop``), and its output hold slack as much more pessimistic. At FF
+the view's worst hold is 1.3 ps more pessimistic than sign-off's. Sign-off itself met
+hold on every one of these paths. The margin to the tolerance depends on how close a
+register happens to sit to the mean on each layout, and 2.0 missed in the same way
+(see Open points).
 
 Clocks
 ------
@@ -199,7 +235,7 @@ register and SRAM clock pin behind it. It is the latest arrival with the 5% late
 derate, in func mode, on the flow's extracted parasitics. The specification allows
 350 ps of insertion delay and 80 ps of skew in each domain.
 
-.. list-table:: Insertion delay and skew, r19 own clock tree check
+.. list-table:: Insertion delay and skew, r20 own clock tree check
    :header-rows: 1
 
    * - Clock
@@ -211,44 +247,44 @@ derate, in func mode, on the flow's extracted parasitics. The specification allo
    * - fe_clk
      - SS
      - 3,670
-     - 260.4
-     - 238.4
-     - 22.0
+     - 260.5
+     - 237.7
+     - 22.8
    * - fe_clk
      - FF
      - 3,670
-     - 162.0
-     - 143.6
-     - 18.4
+     - 165.2
+     - 144.0
+     - 21.2
    * - proc_clk
      - SS
-     - 4,232
-     - 302.5
-     - 251.4
-     - 51.2
+     - 4,233
+     - 302.2
+     - 254.1
+     - 48.1
    * - proc_clk
      - FF
-     - 4,232
-     - 193.1
-     - 150.4
-     - 42.8
+     - 4,233
+     - 194.5
+     - 151.2
+     - 43.3
 
 The sinks include the spare flops, each on the clock of its nearest scan flop. The
 latest proc_clk sink at both corners is an SRAM clock pin
 (``u_proc_core.g_slot[0].u_bank_a.u_sram.u_macro/wclk``), which sees proc_clk at
-302.5 ps at SS on sign-off's parasitics as well (OpenSTA in sign-off's func session
-at SS on r19). Its load comes from the typical-only SRAM view, so the proc_clk
+302.2 ps at SS on sign-off's parasitics as well (OpenSTA in sign-off's func session
+at SS on r20). Its load comes from the typical-only SRAM view, so the proc_clk
 figures are estimates. Each controller's own twelve registers (pulse counter and
 synchronizers), which the clock reaches ahead of the gates, are not counted. They are
-placed beside their clock buffer, and the latest of them sees fe_clk at 47.6 ps (SS)
-and 25.3 ps (FF), and proc_clk at 65.5 ps and 34.3 ps.
+placed beside their clock buffer, and the latest of them sees fe_clk at 47.1 ps (SS)
+and 25.1 ps (FF), and proc_clk at 65.2 ps and 34.3 ps.
 
 Every port budget counts from the clock's mean arrival at the block's registers,
 which sign-off computes as the mean, over the clock's registers, of the midpoint
 between early and late arrival (SRAM pins not counted). The port registers lie
 close to that mean.
 
-.. list-table:: Mean register clock arrival, r19 sign-off
+.. list-table:: Mean register clock arrival, r20 sign-off
    :header-rows: 1
 
    * - Clock
@@ -259,34 +295,34 @@ close to that mean.
      - Port registers, farthest from the mean at SS
    * - fe_clk
      - func, capture
-     - 227.9
-     - 172.0
-     - 140.7
-     - 488 registers, within 7.2 ps
+     - 227.8
+     - 172.1
+     - 140.8
+     - 488 registers, within 9.5 ps
    * - proc_clk
      - func, capture
-     - 245.9
-     - 184.7
-     - 150.7
-     - 3 registers, within 3.1 ps
+     - 244.3
+     - 183.5
+     - 149.7
+     - 3 registers, within 4.4 ps
    * - host_clk
      - func
-     - 162.5
-     - 121.5
-     - 98.6
-     - 78 registers, within 5.2 ps
+     - 161.3
+     - 120.6
+     - 97.8
+     - 78 registers, within 3.4 ps
    * - scan_clk
      - shift
-     - 333.6
+     - 333.4
      - 250.3
      - 203.5
-     - 583 registers, within 35.6 ps
+     - 583 registers, within 32.0 ps
    * - scan_clk
      - capture
-     - 305.0
-     - 226.6
-     - 182.2
-     - 78 registers, within 5.8 ps
+     - 303.8
+     - 225.6
+     - 181.3
+     - 78 registers, within 2.3 ps
 
 The chip's clock tree should treat each clock pin of the block as a sink that
 already carries this insertion delay. A Liberty view of the block times its arcs
@@ -375,7 +411,7 @@ above, and are the same at SS, TT and FF.
 The input delay of 612 ps on the lane bus is the front end's share of the fe_clk
 cycle at SS. It covers the front end's clock-to-output, logic and wire up to the
 block's pin, and counts from the fe_clk edge as it reaches this block's registers,
-227.9 ps after the edge at the fe_clk pin at SS and 140.7 ps at FF. The 612 ps
+227.8 ps after the edge at the fe_clk pin at SS and 140.8 ps at FF. The 612 ps
 are therefore only the front end's if its launching flops are clocked that late.
 The chip's tree must deliver the front end's clock to its flops as late as fe_clk
 reaches this block's port registers, that is, balanced against the block's
@@ -386,29 +422,33 @@ same reference. Each instance is balanced against its own group's front end.
 
 Inside the block the 612 ps leave about 200 ps at SS from pin to port register, after
 28 ps of uncertainty, 40 ps of SDFH setup, 15 ps of derate on the capture clock and
-40 ps for a port register clocked early. On r19 the worst lane input at SS is
-``lane_phase[2]`` with 68.4 ps of setup slack, measured with OpenSTA in sign-off's
-own func session at SS, and sign-off gives the output ``lane_lock[2]`` 113.7 ps. The
-register of ``lane_phase[2]`` stands 5.4 um from its pin. Of the 178 ps from pin to
-register at SS, 143 ps are spent in two hold buffers (a BUFx2 and an HB4xp67) that
-the flow's hold repair placed on the input. The block's worst setup path is not a
-lane input but an edge FIFO read path on proc_clk, with 50.9 ps at SS in sign-off.
-Func-mode hold was met at every corner, worst +9.8 ps at FF on the D input of a bank
-address register in proc (``u_proc_core.g_slot[6].u_bank_a.address_bin[2]``). The
-worst hold on an SRAM pin is +11.1 ps at FF (a read address), measured with OpenSTA
-in sign-off's func, shift and capture sessions at FF. It rests on the typical-only
-SRAM view and is an estimate.
+40 ps for a port register clocked early. On r20 the worst lane input at SS is
+``lane_data[48]`` with 59.4 ps of setup slack, measured with OpenSTA in sign-off's
+own func session at SS, and sign-off gives the output ``lane_lock[4]`` 107.6 ps. The
+register of ``lane_data[48]`` stands 5.9 um from its pin. Of the 185 ps from pin to
+register at SS, 148 ps are spent in two hold buffers (a BUFx2 and an HB4xp67) that
+the flow's hold repair placed on the input. This lane input is also the block's worst
+setup path in sign-off, in func and capture at SS. The worst path on proc_clk, an
+edge FIFO read path (``u_edge_fifo.read_pointer[3]`` to ``u_edge_fifo.rd_data[43]``),
+follows 0.7 ps behind with 60.1 ps. Func-mode hold was met at every corner, worst
++10.2 ps at FF on the D input of a bank pipeline register in proc
+(``u_proc_core.g_slot[5].u_bank_b.oldest_word[22]``). The worst hold on an SRAM pin
+is +13.7 ps at FF, on a write data input of slot 1, bank A
+(``u_proc_core.g_slot[1].u_bank_a.u_sram.u_macro/wdata_in[23]``), measured with
+OpenSTA in sign-off's func, shift and capture sessions at FF on the layout after the
+hold ECO. The read enable that the ECO mended comes within 0.1 ps of it, at +13.7 ps.
+Both figures rest on the typical-only SRAM view and are estimates.
 
 The specification places port registers within 20 um of their pins (DR-22), and 2.1
-meets this. Measured on r19's final database with ``make lane-distance``, from the
-centre of each lane input pin to the centre of its port register along x and y, all
-480 lane inputs are within 20 um, with a median of 4.61 um and the worst at 9.75 um
-(``lane_data[0]``). The flow holds each register and its input buffer in a placement
-region below its pin from global placement on. The front end's share of the cycle
-does not change.
+meets this. Measured on r20's final database by the own lane distance check (as in
+``make lane-distance``), from the centre of each lane input pin to the centre of its
+port register along x and y, all 480 lane inputs are within 20 um, with a median of
+4.62 um and the worst at 10.02 um (``lane_data[0]``). The flow holds each register
+and its input buffer in a placement region below its pin from global placement on.
+The front end's share of the cycle does not change.
 
 The acquisition pins follow the same rule with 425 ps each way against proc_clk
-(245.9 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
+(244.3 ps at SS). The chip's acquisition logic must be clocked as late as proc_clk
 reaches the block's registers. ``acq_arm`` and ``acq_stop`` are sampled in every
 proc_clk cycle, and ``acq_done`` is a level.
 
@@ -488,11 +528,11 @@ The top times a model under these rules.
   driver or load, part of the wire's shielding shows again at the pins with long
   wires. On the release 1.2 layout (r14), before this matching, it put ``acq_done``
   12 ps and ``lane_phase[44]`` 8 ps off the flat timing. This was not measured again
-  on r19.
+  on r20.
 * The arcs carry the constraints' derates (5% on cells and nets, 10% on the SRAM),
   so the instance takes a late derate of 1.0. Each output has a single
   clock-to-output arc, the late one, so the instance takes the early cell delay
-  derate that the model's header gives (0.841 to 0.863 in the r19 models), which
+  derate that the model's header gives (0.839 to 0.863 in the r20 models), which
   makes hold on the outputs pessimistic.
 * The SDC views count each budget from a register clock pin inside the block,
   which the model does not have. The top adds that pin's clock arrival to the budget
@@ -519,15 +559,18 @@ test-views-lib`` runs the check on bad models (an output arc 5 ps late, the capt
 model under the func model's name, another corner's model, a header without the
 early derate, a layout that sign-off did not time), each of which it must reject.
 
-On r19 the check passed. Every port of the nine models came within 0.24 ps of the
-flat timing. The one-sided checks were pessimistic everywhere except for hold in func
-at SS and in capture at FF, where the model was at most 0.14 ps and 0.07 ps
-optimistic, within the 1 ps allowed. The flat timing came within 0.92 ps of
-sign-off's in every mode and corner. As with ``make check-views-sdc``, the widest
-differences are in shift mode at SS (0.922 ps) and FF (0.823 ps), where the budgets
-count from the reference pin farthest from the mean (see Hand-off views).
+On r20 the check failed, in shift mode at SS and FF, and only on its comparison of
+the flat timing with sign-off. That flat timing takes the shift view's budgets, so it
+misses sign-off by the same amounts as ``make check-views-sdc`` (see Hand-off views).
+At SS the flat timing was up to 4.590 ps from sign-off, with 602 of 1,004 input paths
+more than 1 ps apart, and at FF up to 2.256 ps, with 592 of 996. The models
+themselves matched the flat timing. Every port of the nine models came within 0.24 ps
+of it, and the one-sided checks were pessimistic everywhere except for hold in func
+and in capture at SS, where the model was at most 0.16 ps and 0.05 ps optimistic,
+within the 1 ps allowed. In every other mode and corner the flat timing came within
+0.85 ps of sign-off's.
 
-.. list-table:: make check-views-lib on r19
+.. list-table:: make check-views-lib on r20
    :header-rows: 1
 
    * - Mode
@@ -540,56 +583,56 @@ count from the reference pin farthest from the mean (see Hand-off views).
      - SS
      - 1,145
      - 0.24
-     - +0.14
-     - 0.31
+     - +0.16
+     - 0.80
    * - func
      - TT
      - 1,145
      - 0.14
      - -0.14
-     - 0.11
+     - 0.30
    * - func
      - FF
      - 1,145
-     - 0.10
-     - -0.10
      - 0.17
+     - -0.03
+     - 0.36
    * - shift
      - SS
      - 1,169
      - 0.05
-     - -0.15
-     - 0.92
+     - -0.07
+     - 4.59 (fails)
    * - shift
      - TT
      - 1,169
      - 0.01
-     - -0.32
-     - 0.22
+     - -0.21
+     - 0.85
    * - shift
      - FF
      - 1,169
-     - 0.01
-     - -0.01
-     - 0.82
+     - 0.09
+     - -0.18
+     - 2.26 (fails)
    * - capture
      - SS
      - 1,146
      - 0.24
-     - -0.10
-     - 0.31
+     - +0.05
+     - 0.80
    * - capture
      - TT
      - 1,146
-     - 0.13
-     - -0.12
-     - 0.09
+     - 0.14
+     - -0.80
+     - 0.30
    * - capture
      - FF
      - 1,146
-     - 0.10
-     - +0.07
-     - 0.17
+     - 0.11
+     - -0.47
+     - 0.36
 
 Figures that rest on the SRAM come from its typical-only view with the 10% derate,
 in every model and at every corner, so they are estimates (see SRAM model).
@@ -634,9 +677,9 @@ Each lane's 61 pins run from west to east as ``lane_data[32i]`` to ``[32i+31]``,
 ``lane_edge[5i]`` to ``[5i+4]``, ``lane_tie[8i]`` to ``[8i+7]``, ``lane_amp[8i]`` to
 ``[8i+7]``, ``lane_phase[6i]`` to ``[6i+5]``, ``lane_valid[i]`` and ``lane_lock[i]``,
 spread evenly over the middle 90% of the lane's eighth, about 0.34 um apart. Lane 0
-starts at x = 1.164 um and lane 7 ends at x = 182.076 um. Every signal pin of r19 is
+starts at x = 1.164 um and lane 7 ends at x = 182.076 um. Every signal pin of r20 is
 where it was in releases 2.0 and 1.3, because ``flow/pins.tcl`` has not changed. The
-r19 lane pin-order table is byte-equal to 2.0's, and the pins of the r19 LEF match
+r20 lane pin-order table is byte-equal to 2.0's, and the pins of the r20 LEF match
 2.0's pin for pin, so only the LEF's obstructions changed. The lane pin-order table
 ``views/kluang_xce_lane_pins.csv``, generated from the final database, is
 authoritative, and the front end's lane outputs should follow it.
@@ -699,7 +742,7 @@ about 235 mA, with fe_clk and proc_clk at 941 ps, host_clk at 8 ns and scan_clk
 stopped. Activity was taken from 2,069 to 11,496 ns of the run on the final
 netlist.
 
-.. list-table:: Power on the workload, r19 sign-off
+.. list-table:: Power on the workload, r20 sign-off
    :header-rows: 1
 
    * - Group
@@ -709,9 +752,9 @@ netlist.
    * - Sequential
      - 14.3
    * - Clock network
-     - 10.2
+     - 10.3
    * - Combinational
-     - 9.1
+     - 9.0
    * - Total
      - 164.6
 
@@ -721,7 +764,7 @@ estimate. Leakage is 1.9 mW of the total.
 
 Static IR drops of the levels add. The specification gives this block 3% of the
 supply per rail, and the chip's budget must leave room for that on top of its own
-drop to the block's M9 pins. r19 sign-off measured 1.64% (11.5 mV) on VDD and
+drop to the block's M9 pins. r20 sign-off measured 1.64% (11.5 mV) on VDD and
 1.53% (10.7 mV) on VSS, both within the 3% and both worst over the SRAM of slot 0,
 bank B (``u_proc_core.g_slot[0].u_bank_b.u_sram.u_macro``, near x = 21.9 um,
 y = 103 um). The drop rests on the 3.5 mW charged to each SRAM and is an estimate.
@@ -777,11 +820,11 @@ one blocks its controller's capture pulses.
 
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold all 8,009 scan
 flops. Each flop passes its inverted output to the next, so a chain of odd length
-returns its data inverted. The table is from r19's own scan shift check, which
+returns its data inverted. The table is from r20's own scan shift check, which
 shifted through all eight chains on the final netlist, and agrees with the views'
 chain-order report.
 
-.. list-table:: Scan chains, r19
+.. list-table:: Scan chains, r20
    :header-rows: 1
 
    * - Chain
@@ -814,10 +857,11 @@ The lockup latches (DLLx1) stand where a chain passes from one clock tree to the
 next. Each is clocked by the tree that the chain leaves and is open while that clock
 is low, so the first flop of the next tree takes the bit half a scan_clk period
 later. The order of every flop on each chain is in the views' chain-order report
-``kluang_xce_scan_chains.rpt``, written from r19's final database, and belongs to the
+``kluang_xce_scan_chains.rpt``, written from r20's final database, and belongs to the
 delivered netlist. The chain lengths and clock segments are those of 2.0, but the
 order is not, because 2.1 stitches the chains after the lane port registers have been
-moved below their pins. Scan patterns made for 2.0 therefore do not apply to 2.1. The
+moved below their pins. Scan patterns made for 2.0 therefore do not apply to 2.1, and
+the test program picks them by LAYOUT_REVISION (see Layout revision). The
 controllers' pulse counters and synchronizers and the reset synchronizer flops are
 not on any chain.
 
@@ -865,8 +909,8 @@ Each domain's reset also opens the functional gate of its clock controller or
 switch (see Clocks), so the domain is clocked from the first edge of its clock port
 after power-on and the bound above holds at power-on too. From release 1.1 the fe
 and proc controllers take this reset on the asynchronous set and reset pins of their
-gate registers. Sign-off times recovery and removal there (recovery +766 ps at SS,
-removal +25.8 ps at FF). In 100 random power-on states of the final netlist
+gate registers. Sign-off times recovery and removal there (recovery +763 ps at SS,
+removal +25.3 ps at FF). In 100 random power-on states of the final netlist
 (``scripts/reset_start.sh``), ``lane_lock`` held its reset value from the fifth
 fe_clk edge and ``acq_done`` from the third proc_clk edge.
 
@@ -878,16 +922,15 @@ Requests that meet).
 Layout revision
 ---------------
 
-PARAMS[11:8] holds LAYOUT_REVISION (the register map's section on PARAMS). It reads 2
-on releases 2.0 and 2.1, 1 on release 1.3 and 0 on every earlier layout, where the
-bits were reserved. The register map's section Layout revision raises it for a layout
-that changes the logic or that a host must tell apart. 2.1 is neither, because its
-logic is 2.0's and a host sees no difference at any port, so it keeps 2. Software can
-tell 2.0 and 2.1 from 1.3, and 1.3 from 1.0 to 1.2, but not 2.0 from 2.1, and it has
-no need to. The test program reads ID and PARAMS first, which give 0x4B584345 and
-0x00000207 on 2.0 and 2.1 (0x00000107 on 1.3). Note that the scan chain order differs
-between 2.0 and 2.1 (see Test protocol), so the scan patterns for a part can't be
-chosen from PARAMS.
+PARAMS[11:8] holds LAYOUT_REVISION (the register map's section on PARAMS). It reads 3
+on release 2.1, 2 on 2.0, 1 on 1.3 and 0 on every earlier layout, where the bits were
+reserved. The register map's section Layout revision raises it for a layout that
+changes the logic or that a host must tell apart. 2.1 keeps 2.0's logic apart from
+this field, but its scan chains run in another order (see Test protocol), so a test
+program must know which of the two it is testing. The test program reads ID and
+PARAMS first, which give 0x4B584345 and 0x00000307 on 2.1 (0x00000207 on 2.0 and
+0x00000107 on 1.3), and picks its scan patterns by the revision. The own revision
+check read both values from r20's final netlist.
 
 Spare cells
 -----------
@@ -910,10 +953,10 @@ database only, since the netlist carries no such attribute.
 
 No spare is used in 2.1, because DR-24 is in rtl/ from 2.0 on. The spare check finds
 all 69 groups with their 621 spares unused, and an unused spare of every type within
-30 um of every register with any one group used up. The worst case is 28.73 um, a
-TIEHI for ``u_fe_core.u_lane_port.port_data[1]`` in the south-west corner. For the
-other types it is 25.25 to 28.24 um, every one of them at a lane port register on the
-south edge.
+30 um of every register with any one group used up. On r20 the worst case is
+28.78 um, a TIEHI for ``u_fe_core.u_lane_port.port_data[9]`` in the south-west
+corner. For the other types it is 25.25 to 28.30 um, every one of them at a lane port
+register on the south edge.
 
 SRAM model
 ----------
@@ -923,7 +966,7 @@ The only view of ``fakeregfile_128x64`` is the ASAP7 platform's typical one (0.7
 setup and hold checks by 10% at both corners. At SS its clock-to-output is 218 ps in
 the view and 240 ps with the derate. Every figure that rests on the SRAM is therefore
 an estimate. That includes timing of the bank paths (the worst hold on an SRAM pin is
-+11.1 ps at FF, on a read address), the proc_clk insertion delay and skew (an SRAM
++13.7 ps at FF, on a write data input), the proc_clk insertion delay and skew (an SRAM
 clock pin is the latest sink), the power of the SRAMs and the IR drop, which is worst
 over an SRAM. The block's worst setup and hold paths do not touch an SRAM. The kit's
 behavioural model of the SRAM has other pins and other write behaviour, so the top's
@@ -933,10 +976,15 @@ instead.
 Open points
 -----------
 
-One point remains open at r19 that concerns the top. One extraction stands for SS,
-TT and FF because the platform has a single rule set, so only the cell delays differ
+Two points remain open at r20 that concern the top. One extraction stands for SS, TT
+and FF because the platform has a single rule set, so only the cell delays differ
 between the corners, in the SPEF views and in the timing models alike.
 
-``make check-views-sdc`` and ``make check-views-lib``, which 2.0 missed in shift mode
-at SS, pass on r19. Every lane port register stands within 20 um of its pin, so
-DR-22 is met.
+``make check-views-sdc`` and ``make check-views-lib`` fail on r20 in shift mode, by
+up to 4.59 ps at SS and 2.26 ps at FF, because the shift view counts its budgets from
+one scan_clk pin that sits up to 2.55 ps off the mean (see Hand-off views). 2.0
+missed in the same mode for the same cause (up to 1.194 ps at SS). Until the views
+count from a reference that holds at every corner, the top must allow for these
+differences when it times the block's ports in shift mode with the views. In func and
+capture mode both checks pass at every corner. Every lane port register stands within
+20 um of its pin, so DR-22 is met.
