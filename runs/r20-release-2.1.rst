@@ -221,6 +221,11 @@ every corner. For scan_clk in shift mode the best pin on this layout
 corner, against 1.01 ps on 2.0 and less than that on r19, where both checks passed. No
 fix was made in this run.
 
+``make test-own-checks`` on this layout passed: every own check failed on its bad
+inputs (clock tree, pulse, scan, reset, cell mix, spare and lane register distance
+cases), and the lane register distance cases ran on a routed database for the first
+time.
+
 Not done or unchecked
 ---------------------
 
