@@ -208,7 +208,7 @@ Python 3.
 | `make mode-timing DATABASE=... [PROPAGATED=1] [SPEF=...]` | setup and hold per mode and clock, one corner per session |
 | `make outline` | rewrites flow/outline.mk from the synthesized netlist (done at RTL freeze) |
 | `make picture` | layout picture of the final database |
-| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants of rtl/ through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the revision check, the scan shift on the placed netlist, outline and cell mix and the random-start reset check, each also on its bad inputs; the steps run in lanes side by side within 15 threads (ci.mk), each step's log is printed whole when it ends, and the log closes on `N passed, M failed`; 25 minutes (1,521 s) from a clean clone of 096defa with an empty HOME and an empty build folder, 21 steps, all passing, on this machine with nothing else running (the place step is the longest lane) |
+| `make ci` | the test command (`.ci/run` calls it): lock, design, bench, coverage and mutants of rtl/ through `signoff` beside the flow through placement, then `signoff run --early`, the placed-design and floorplan checks, the reset X-check, the RTL pulse check, the revision check, the scan shift on the placed netlist, outline and cell mix and the random-start reset check, each also on its bad inputs; the steps run in lanes side by side within 15 threads (ci.mk), each step's log is printed whole when it ends, and the log closes on `N passed, M failed`; 13 minutes (779 s) from a clean clone of b889473 with an empty HOME and an empty build folder, 23 steps, all passing, on this machine with two small runs beside it (the place step is the longest lane, the config_arm cases and the bench at AGGRESSORS 4 follow close in the RTL lane) |
 | `python3 model/bench_cases.py` | regenerates the bench's expected values in tests/cases/bench |
 | `tests/cases/config_arm/run.sh` | the bench's config_arm run on rtl/ and on RTL that meets the bound exactly, which must pass, and on three bad RTL patches, which must fail (in `make ci`) |
 | `tests/cases/bench_aggressors4/run.sh` | every bench run at AGGRESSORS 4 on rtl/, which must pass, and on 1.3's arm gate, which must fail (in `make ci`) |
