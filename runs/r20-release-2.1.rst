@@ -193,6 +193,9 @@ hold is +3.8 ps at FF in shift mode, from ``scan_in[0]`` to the first flop of ch
 The spare check's worst register is a port register again, ``port_data[9]`` at (4.51,
 2.83) um in the south-west corner, whose next tie-high with its nearest group used up
 is 28.78 um away.
+With three tie-highs of the south row put to use (tests/cases/spare_reach) the bound
+no longer holds, as on 2.0 (33.53 to 42.07 um in r18): 34.45 um for columns 0, 2 and
+4, 33.45 um for 1, 3 and 6, and 41.26 um for 4, 5 and 6.
 
 Checksums: views GDS e17136f0...921c, final netlist a718a712...3528, SPEF at SS, TT and FF ec14fac3...35f9,
 synthesized netlist aa7b277d...94f2.
@@ -223,8 +226,10 @@ fix was made in this run.
 
 ``make test-own-checks`` on this layout passed: every own check failed on its bad
 inputs (clock tree, pulse, scan, reset, cell mix, spare and lane register distance
-cases), and the lane register distance cases ran on a routed database for the first
-time.
+cases).
+
+``make ci`` from a clean clone of b889473, with an empty HOME and build folder, passed
+its 23 steps in 779 s; it runs no layout stage past placement.
 
 Not done or unchecked
 ---------------------
@@ -232,9 +237,6 @@ Not done or unchecked
 * The deck ran on 50 of the die's 247 windows a draw. Two more draws, ``signoff run
   --only drc --seed 2`` and ``--seed 3``, passed (45,060 and 44,224 markers of the
   unjudged stock rules); their overlap was not counted.
-* The spare bound with several south groups used, measured on 2.0 in r18 (33.53 to
-  42.07 um with three south tie-highs taken), was not measured on 2.1, where the port
-  registers stand closer to the south edge.
 * The hold ECO list holds the cells of this layout. A flow change that moves or renames
   them stops the stage, and the list must then be made again from that layout's
   sign-off.

@@ -1,0 +1,8 @@
+# three tie-highs of the south row put to use, columns 0, 2, 4
+foreach column {0 2 4} {
+  set tie [$block findInst spare_tiehi_r0_c$column]
+  $tie setDoNotTouch 0
+  set net [odb::dbNet_create $block spare_fix_hi_$column]
+  [$tie findITerm H] connect $net
+  [odb::dbBTerm_create $net spare_fix_hi_$column] setIoType OUTPUT
+}

@@ -137,9 +137,8 @@ Open or not done:
 * The spare bound of 30 um holds with any one group used up (28.78 um worst on 2.1, a
   tie-high for a port register in the south-west corner; 24.76 um on 2.0), but not
   when several groups along the south edge are used: with three TIEHIs of the south row
-  taken and one more group used up, 33.53 to 42.07 um on 2.0 (r18 record), 33.6 um on
-  1.2. On 2.1, whose port registers stand nearer the south edge, that case was not
-  measured.
+  taken and one more group used up, 33.45 to 41.26 um on 2.1 (r20 record,
+  tests/cases/spare_reach), 33.53 to 42.07 um on 2.0 (r18 record), 33.6 um on 1.2.
 * Release 2.1 was built once, in a clean clone (r20). No second build was compared
   with it, as r18 did for 2.0. Its hold ECO (flow/hold_eco.tcl) lists two cells of this
   layout by name, and any flow change that renames or replaces them stops the stage
