@@ -36,7 +36,8 @@ applicable. [frozen] is one of those five, because every cell and mask of 2.1 is
 and [record] only wrote the run's figures. A release sign-off (``--release``) of the
 same build gave SIGNOFF PASS with 30 checks passed, [record] among them. ``make
 check-views-sdc`` and ``make check-views-lib`` failed in shift mode at SS and FF (see
-Open points). 2.1 was built once, and no second build was compared with it.
+Open points). A second build from another clean clone gave the same GDS, netlist
+and SPEF.
 Run r19 took the same flow through sign-off at LAYOUT_REVISION 2 and was not
 released. Releases 1.1 to 1.3 were ECOs that started from the routed 1.0.1 layout and
 added DR-21, the spare cells and DR-24 in turn.

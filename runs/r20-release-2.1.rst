@@ -228,6 +228,12 @@ fix was made in this run.
 inputs (clock tree, pulse, scan, reset, cell mix, spare and lane register distance
 cases).
 
+A second clean clone, at b2e3632 with an empty build folder, ran ``make final
+NUM_CORES=12`` (06:42 to 07:45 UTC, the hold ECO applying its list as here) and ``make
+-j4 views NUM_CORES=3``. Its synthesized netlist, placement, views GDS, final netlist and
+SPEF are byte-equal to this run's, and its fourteen views equal the committed ones. No
+sign-off was run on it.
+
 ``make ci`` from a clean clone of b889473, with an empty HOME and build folder, passed
 its 23 steps in 779 s; it runs no layout stage past placement.
 
@@ -240,4 +246,3 @@ Not done or unchecked
 * The hold ECO list holds the cells of this layout. A flow change that moves or renames
   them stops the stage, and the list must then be made again from that layout's
   sign-off.
-* 2.1 was built once. No second build from another clean clone was compared with it.

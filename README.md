@@ -139,10 +139,11 @@ Open or not done:
   when several groups along the south edge are used: with three TIEHIs of the south row
   taken and one more group used up, 33.45 to 41.26 um on 2.1 (r20 record,
   tests/cases/spare_reach), 33.53 to 42.07 um on 2.0 (r18 record), 33.6 um on 1.2.
-* Release 2.1 was built once, in a clean clone (r20). No second build was compared
-  with it, as r18 did for 2.0. Its hold ECO (flow/hold_eco.tcl) lists two cells of this
-  layout by name, and any flow change that renames or replaces them stops the stage
-  until the list is made again from that layout's sign-off.
+* The hold ECO of 2.1 (flow/hold_eco.tcl) lists two cells of this layout by name, and
+  any flow change that renames or replaces them stops the stage until the list is made
+  again from that layout's sign-off. A second build of 2.1 from another clean clone
+  applied the list as r20 did and gave a byte-equal GDS, netlist and SPEF (r20 record);
+  only r20's build was signed off.
 * The bench runs at AGGRESSORS 7 in sign-off and at 4 in `tests/cases/bench_aggressors4/run.sh`
   (every run passes; 1.3's arm gate fails `stopped_fe` with 15 errors there, and
   `config_arm` stops at its limit of 40 errors). Sizes 5 and 6 are not run, and
